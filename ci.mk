@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 OPENROAD ?= openroad
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco

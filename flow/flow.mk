@@ -117,10 +117,9 @@ final: route
 	  mkdir -p $(FINAL) && cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds && \
 	  cp $(SAVED)/6_final.def $(FINAL)/$(TOP).def)
 
-# Timing ECO on the frozen routed database: threshold swaps only, timed on the
-# sign-off's extraction. The frozen stages above are left as they are; the ECO
-# writes its own database, DEF and GDS (build/flow/eco), which sign-off judges
-# with signoff/leduc_ulu_eco.toml against the final layout.
+# Timing ECO on the routed database, the flow's last closure stage: threshold
+# swaps only, timed on the sign-off's extraction. It writes its own database,
+# DEF and GDS (build/flow/eco), which are the layout that is handed off.
 eco: final
 	$(call stage,eco,final,$(ECO_INPUTS),eco,$(ECO)/$(TOP).def, \
 	  mkdir -p $(ECO) $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/eco $(FLOW_WORK)/reports/asap7/$(TOP)/eco && \

@@ -1,9 +1,6 @@
-# What the routed block and its ECO have in common: the design, modes,
-# macros, scan, crossings, allowed exceptions, power and port budgets.
-# Included by signoff/leduc_ulu.toml (the frozen layout) and by
-# signoff/leduc_ulu_eco.toml (the timing ECO on it).
+# The design, modes, macros, scan, crossings, allowed exceptions, power and
+# port budgets of the level, included by signoff/leduc_ulu.toml.
 patience = 3
-
 
 [[mode]]
 name = "func"

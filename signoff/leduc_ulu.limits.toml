@@ -64,3 +64,7 @@ max = 7.0
 [[goal]]
 figure = "bench_max_fence_ack_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 90156
