@@ -91,3 +91,7 @@ Each row is a case worked through the specification that failed, with the change
      - high
      - A register table access holds off new lookups and takes the port only when no fence read-modify-write is in flight.
      - registers, pipeline model
+   * - A ``CONTROL.ENABLE`` write that is in the register crossing when ``rst_core_n`` falls is carried out after the sweep. The block then grants 32 credits with no region persistent, and writes to persistent regions reach the media unlogged.
+     - high
+     - A write of 1 to ``ENABLE`` is ignored while ``STATUS.CORE_RESET`` is set. Software clears ``CORE_RESET``, programs the regions and then sets ``ENABLE``.
+     - resets

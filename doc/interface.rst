@@ -29,7 +29,7 @@ Reset             Minimum low time          Reason
 ``rst_reg_n``     4 ``clk_reg`` cycles      synchronizer (3 cycles) and one edge of the front end
 ================  ========================  ==================================================================
 
-``rst_core_n`` is the reset of the whole channel. The fabric link's credit state and the memory controller's queues for this channel must be reset with it, and no transfer may be offered on an input of the core domain while it is low. From three ``clk_core`` edges after ``rst_core_n`` falls until three edges after it rises, every output of the core domain is inactive (``fab_req_credit``, ``fab_cpl_valid``, ``mc_rd_req_valid``, ``mc_rd_ready``, ``mc_wr_valid`` are 0), and ``mc_rd_*`` and ``mc_pc_*`` inputs are ignored. After a core reset the block clears the region epoch table (256 cycles), sets ``STATUS.CORE_RESET``, and grants no credit until ``CONTROL.ENABLE`` is set again.
+``rst_core_n`` is the reset of the whole channel. The fabric link's credit state and the memory controller's queues for this channel must be reset with it, and no transfer may be offered on an input of the core domain while it is low. From three ``clk_core`` edges after ``rst_core_n`` falls until three edges after it rises, every output of the core domain is inactive (``fab_req_credit``, ``fab_cpl_valid``, ``mc_rd_req_valid``, ``mc_rd_ready``, ``mc_wr_valid`` are 0), and ``mc_rd_*`` and ``mc_pc_*`` inputs are ignored. After a core reset the block clears the region epoch table (256 cycles), sets ``STATUS.CORE_RESET``, and grants no credit until ``CONTROL.ENABLE`` is set again. A write of 1 to ``ENABLE`` is ignored while ``STATUS.CORE_RESET`` is set, so software clears ``CORE_RESET``, programs the regions and then sets ``ENABLE``, and reads ``CONTROL`` back to see that it took. A register access that was in its crossing when ``rst_core_n`` fell is carried out after the reset, and a late ``ENABLE`` write then finds ``CORE_RESET`` set and grants no credit while the regions are still cleared. Power-up is a core reset like any other.
 
 ``rst_reg_n`` resets only the register front end. ``reg_ack`` is 0 while it is in reset. An access whose request had already been taken when ``rst_reg_n`` fell may or may not take effect, and is not acknowledged. The first request after the reset ends is accepted and acknowledged normally, after any access still running in the core domain has ended.
 
@@ -48,7 +48,7 @@ Port                        Direction  Description
 ``fab_req_credit``          out        one credit returned in this cycle
 ==========================  =========  =====================================================
 
-The link has no back-pressure. The sender holds a credit counter, which is 0 after reset. Every cycle with ``fab_req_credit`` high adds one credit, and every request costs one, whatever its kind. After the region epoch table has been cleared and software has set ``CONTROL.ENABLE``, the block returns 32 credits, one per cycle. Later credits follow the rules below.
+The link has no back-pressure. The sender holds a credit counter, which is 0 after reset. Every cycle with ``fab_req_credit`` high adds one credit, and every request costs one, whatever its kind. After the region epoch table has been cleared and software has cleared ``STATUS.CORE_RESET`` and set ``CONTROL.ENABLE``, the block returns 32 credits, one per cycle. Later credits follow the rules below.
 
 A write takes two beats in consecutive cycles. The first has ``fab_req_sop`` set, the header and line bytes 0 to 31. The second has ``fab_req_sop`` clear and line bytes 32 to 63. A fence takes one beat with ``fab_req_sop`` set. A new request may start in the cycle after the previous one ends.
 
@@ -197,8 +197,8 @@ Every register is in the core domain, so each access crosses into ``clk_core`` a
 Address    Name                  Access  Description
 =========  ====================  ======  ====================================================================
 0x000      ``ID``                RO      0x554C5501
-0x004      ``CONTROL``           RW1S    bit 0 ``ENABLE``: writing 1 sets it, writing 0 has no effect,
-                                         a core reset clears it
+0x004      ``CONTROL``           RW1S    bit 0 ``ENABLE``: writing 1 sets it while ``STATUS.CORE_RESET``
+                                         is 0, writing 0 has no effect, a core reset clears it
 0x008      ``STATUS``            RO/W1C  bit 0 ``SWEEP_DONE`` (RO), bit 1 ``CORE_RESET`` (set by a core
                                          reset), bit 2 ``LOG_FULL`` (set at a log-full rejection), bit 3
                                          ``MALFORMED`` (set at a malformed request or a dropped beat)

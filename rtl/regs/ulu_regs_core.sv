@@ -164,7 +164,7 @@ module ulu_regs_core #(
       region_flags      <= '0;
       log_reclaim       <= '0;
     end else begin
-      if (do_write && select[REG_CONTROL] && access_wdata[0])
+      if (do_write && select[REG_CONTROL] && access_wdata[0] && !status_core_reset)
         enable <= 1'b1;
       if (do_write && select[REG_STATUS]) begin
         if (access_wdata[1])
