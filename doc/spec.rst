@@ -269,4 +269,4 @@ The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an R
 Timing ECO
 ----------
 
-The frozen RTL and flow build the frozen routed layout (``make final``, signed off against ``signoff/leduc_ulu.toml``). Its last setup miss, 5.3 ps on the header SRAMs' read data to the write port's beat registers, is closed by a timing ECO on that database rather than by a change of RTL or flow, so that the frozen layout still rebuilds as it was. ``make eco`` extracts the frozen layout with the sign-off's extractor, swaps threshold voltages on the paths whose setup slack at SS is under 10 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO stops if any change is more than a threshold swap, if setup at SS stays under zero, or if hold at FF falls below zero. Its sign-off configuration, ``signoff/leduc_ulu_eco.toml``, has the same limits, a frozen table that holds ports, logic, placement, clock tree, pins, outline and every wire and via to the frozen layout, and targets of its own: no cell added, removed or moved, no net rerouted and at most 50 cells given another threshold. The hand-off views and the project's own checks are made from the ECO layout.
+The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor, swaps threshold voltages on the paths whose setup slack at SS is under 10 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. That is the layout that is handed off, and ``signoff/leduc_ulu.toml`` judges it. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO stops if any change is more than a threshold swap, if setup at SS stays under zero, or if hold at FF falls below zero. The hand-off views and the project's own checks are made from the ECO layout.
