@@ -228,79 +228,155 @@ check pins {
 # macros
 check macros {
   set problems {}
-  set srams {}
+  set paired {}
   set count 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
       continue
     }
     incr count
-    if {[$inst getOrient] ni {R0 MY}} {
-      lappend problems "[$inst getName] [$inst getOrient]"
-    }
+    set orient [$inst getOrient]
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
       lappend problems "[$inst getName] [$inst getPlacementStatus]"
     }
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-      set box [$inst getBBox]
-      lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient] [$inst getName]]
+    if {[$master getName] in {fakeram_256x128 fakeram7_256x34}} {
+      if {$orient in {R0 MY}} {
+        set box [$inst getBBox]
+        lappend paired [list [$box xMin] [$box yMin] [$box xMax] $orient [$inst getName]]
+      } else {
+        lappend problems "[$inst getName] $orient"
+      }
+    } elseif {$orient ne "R0"} {
+      lappend problems "[$inst getName] $orient, not R0"
     }
   }
-  # every mirrored SRAM faces an unmirrored one across a channel of 12 um at most
-  set faced 0
-  foreach west $srams {
+  # A mirrored SRAM or table macro must face an unmirrored one east of it
+  # across a channel of 12 um at most. Either one turned the other way has
+  # its pins away from the channel and is named, not just counted.
+  set faced {}
+  foreach west $paired {
     lassign $west west_x0 west_y west_x1 west_orient west_name
     if {$west_orient ne "MY"} {
       continue
     }
-    foreach east $srams {
-      lassign $east east_x0 east_y east_x1 east_orient
+    foreach east $paired {
+      lassign $east east_x0 east_y east_x1 east_orient east_name
       if {$east_orient eq "R0" && $east_y == $west_y && $east_x0 > $west_x1 && $east_x0 - $west_x1 <= round(12 * $dbu)} {
-        incr faced
+        lappend faced $west_name $east_name
         break
       }
     }
   }
-  if {$faced * 2 != [llength $srams]} {
-    lappend problems "[expr {[llength $srams] - 2 * $faced}] SRAMs without a facing partner"
+  foreach macro $paired {
+    lassign $macro x0 y x1 orient name
+    if {$name ni $faced} {
+      lappend problems "$name $orient at [um $x0] [um $y] faces no partner"
+    }
   }
   if {$count != 35} {
     lappend problems "$count macros, the plan has 35"
   }
-  report macros [expr {$problems eq ""}] "$count macros, $faced facing SRAM pairs [lrange $problems 0 4]"
+  report macros [expr {$problems eq ""}] "$count macros, [expr {[llength $faced] / 2}] facing pairs [join [lrange $problems 0 4] {, }]"
 }
 
 # scan chains
-check scan {
-  set broken {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      lappend broken "$chain (no port)"
-      continue
-    }
-    set loads 0
-    if {[$scan_in getNet] ne "NULL"} {
-      foreach iterm [[$scan_in getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-    }
-    set driver ""
-    if {[$scan_out getNet] ne "NULL"} {
-      foreach iterm [[$scan_out getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [[[$iterm getInst] getMaster] getName]
-        }
-      }
-    }
-    if {$loads == 0 || $driver eq "" || [string match TIE* $driver]} {
-      lappend broken "$chain (in $loads loads, out from '$driver')"
+# Each chain is walked back from its scan_out through buffers, inverters and
+# the SI pin of every flop to its own scan_in, so a cut or a crossed chain is
+# found where it happens and not only at the ports.
+proc scan_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
     }
   }
-  report scan [expr {$broken eq ""}] "16 chains, [llength $broken] unconnected [lrange $broken 0 3]"
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return {}
+}
+
+check scan {
+  set chain_file [expr {[info exists ::env(CHECK_SCAN_CHAINS)] ? $::env(CHECK_SCAN_CHAINS) : "$project/build/flow/db/scan_chains.txt"}]
+  set planned [dict create]
+  if {[file readable $chain_file]} {
+    set channel [open $chain_file]
+    foreach line [lrange [split [read $channel] "\n"] 1 end] {
+      if {[llength $line] >= 3} {
+        dict incr planned [lindex $line 0]
+      }
+    }
+    close $channel
+  }
+  set broken {}
+  set flops_total 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set scan_in_name "scan_in\[$chain\]"
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {[$block findBTerm $scan_in_name] eq "NULL" || $scan_out eq "NULL"} {
+      lappend broken "chain $chain has no port"
+      continue
+    }
+    set net [$scan_out getNet]
+    set last "scan_out\[$chain\]"
+    set flops 0
+    set steps 0
+    set fault ""
+    while {$fault eq ""} {
+      set driver [scan_driver $net]
+      if {$driver eq ""} {
+        set fault "open at $last"
+        break
+      }
+      lassign $driver kind object
+      if {$kind eq "port"} {
+        if {$object ne $scan_in_name} {
+          set fault "reaches port $object"
+        }
+        break
+      }
+      set inst [$object getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        set scan_pin [$inst findITerm SI]
+        if {$scan_pin eq "NULL"} {
+          set fault "reaches [$inst getName], which has no SI"
+          break
+        }
+        incr flops
+        set last "[$inst getName]/SI"
+        set net [$scan_pin getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input $iterm
+          }
+        }
+        set last "[$inst getName]/[[$input getMTerm] getName]"
+        set net [$input getNet]
+      } else {
+        set fault "reaches [$inst getName] ([$master getName]) from $last"
+      }
+      if {[incr steps] > 200000} {
+        set fault "does not end, $flops flops from scan_out"
+      }
+    }
+    incr flops_total $flops
+    if {$fault eq "" && [dict exists $planned $chain] && [dict get $planned $chain] != $flops} {
+      set fault "$flops flops, the chain file has [dict get $planned $chain]"
+    }
+    if {$fault ne ""} {
+      lappend broken "chain $chain $fault"
+    }
+  }
+  set compared [expr {[dict size $planned] > 0 ? "lengths compared with [file tail $chain_file]" : "no chain file, lengths not compared"}]
+  report scan [expr {$broken eq ""}] "16 chains, $flops_total flops, $compared, [llength $broken] broken [join [lrange $broken 0 3] {, }]"
 }
 
 # routing layers

@@ -169,9 +169,12 @@ check reserved {
       }
     }
   }
-  set examples [lrange [dict keys $hits] 0 4]
+  set examples {}
+  foreach name [lrange [dict keys $hits] 0 4] {
+    lappend examples "$name ([lindex [dict get $hits $name] 0])"
+  }
   report reserved [expr {[dict size $hits] == 0}] \
-    "$shapes M6/M7 shapes, [dict size $hits] nets touch a reserved track (pitch [expr {$pitch(M6) / double($dbu)}] um) $examples"
+    "$shapes M6/M7 shapes, [dict size $hits] nets touch a reserved track (pitch [expr {$pitch(M6) / double($dbu)}] um) [join $examples {, }]"
 }
 
 # padding: masters with five or more signal pins, from the LEF as read
@@ -265,26 +268,39 @@ check clock_trunk {
   }
   set total 0
   set upper 0
+  set low_nets {}
   foreach net $trunk {
+    set net_total 0
+    set net_upper 0
     foreach box [wire_boxes $net] {
       lassign $box layer_name x0 y0 x1 y1 kind
       if {$kind ne "wire"} {
         continue
       }
       set length [expr {max($x1 - $x0, $y1 - $y0)}]
-      incr total $length
+      incr net_total $length
       if {$layer_name in {M6 M7}} {
-        incr upper $length
+        incr net_upper $length
       }
+    }
+    incr total $net_total
+    incr upper $net_upper
+    # One long net moved off M6 and M7 hardly moves the share of the whole
+    # trunk, so each net longer than 20 um must also keep a tenth of its wire
+    # there. Short hops between neighbouring buffers stay on the low layers.
+    if {$net_total > 20 * $dbu && $net_upper < 0.1 * $net_total} {
+      lappend low_nets [format "%s (%.1f um, %.0f%% on M6 and M7)" [$net getName] \
+        [expr {double($net_total) / $dbu}] [expr {100.0 * $net_upper / $net_total}]]
     }
   }
   if {$total == 0} {
     error "[llength $trunk] trunk nets carry no routed wire"
   }
   set share [expr {double($upper) / $total}]
-  report clock_trunk [expr {$share >= $trunk_share_limit}] [format \
-    "%d trunk nets, %.1f um of wire, %.1f%% on M6 and M7 (at least %.0f%%)" \
-    [llength $trunk] [expr {double($total) / $dbu}] [expr {100 * $share}] [expr {100 * $trunk_share_limit}]]
+  report clock_trunk [expr {$share >= $trunk_share_limit && $low_nets eq ""}] [format \
+    "%d trunk nets, %.1f um of wire, %.1f%% on M6 and M7 (at least %.0f%%), %d nets over 20 um with under 10%% there %s" \
+    [llength $trunk] [expr {double($total) / $dbu}] [expr {100 * $share}] [expr {100 * $trunk_share_limit}] \
+    [llength $low_nets] [join [lrange $low_nets 0 4] {, }]]
 }
 
 finish

@@ -153,3 +153,40 @@ check-eco-selftest:
 	else echo "eco_planted_resize: the ECO guard did not stop (exit $$status)"; echo FAIL; exit 1; fi
 
 .PHONY: check-eco-selftest
+
+# each planted layout fault must fail its own item and name what was planted
+LAYOUT_SELFTEST := $(CHECKS)/selftest/layout
+LAYOUT_SELFTEST_DEF ?= $(ECO_DIR)/$(TOP).def
+LAYOUT_FAULT_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(wildcard $(KIT)/lef/asap7sc7p5t_DFF*.lef $(KIT)/lef/asap7sc7p5t_DFH*.lef)
+LAYOUT_CASES := reserved_signal:check_rules:reserved reserved_supply:check_rules:reserved \
+	padding:check_rules:padding clock_trunk:check_rules:clock_trunk \
+	macro_orient:check_floorplan:macros pin_side:check_floorplan:pins \
+	keepout_cell:check_floorplan:keepout scan_cut:check_floorplan:scan
+layout_case = $(word $(2),$(subst :, ,$(filter $(1):%,$(LAYOUT_CASES))))
+
+# The edited copy is as large as the layout, so it is removed once checked.
+layout-selftest-%:
+	@mkdir -p $(LAYOUT_SELFTEST); case=$(LAYOUT_SELFTEST)/$*; rm -f $$case.result; \
+	test -f $(LAYOUT_SELFTEST_DEF) || { echo "$*: no layout $(LAYOUT_SELFTEST_DEF)" | tee $$case.result; exit 1; }; \
+	python3 tests/cases/layout_faults.py $* $(LAYOUT_SELFTEST_DEF) $$case.def $(LAYOUT_FAULT_LEFS) > $$case.plant 2>&1; \
+	figure=$$(sed -n 's/^planted: //p' $$case.plant); \
+	if [ -z "$$figure" ]; then echo "$*: nothing planted ($$(tail -1 $$case.plant))" | tee $$case.result; rm -f $$case.def; exit 1; fi; \
+	CHECK_DB=$$case.def timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init scripts/$(call layout_case,$*,2).tcl > $$case.log 2>&1; status=$$?; \
+	rm -f $$case.def; \
+	line=$$(grep '^FAIL $(call layout_case,$*,3) ' $$case.log | tr -d '\\'); \
+	if [ $$status -eq 1 ] && [ -n "$$line" ] && printf '%s\n' "$$line" | grep -qF -- "$$figure"; then \
+	  echo "$*: failed as it should ($$line)" | tee $$case.result; \
+	else echo "$*: $(call layout_case,$*,3) did not fail on '$$figure' (exit $$status)" | tee $$case.result; exit 1; fi
+
+check-layout-selftest:
+	@rm -f $(LAYOUT_SELFTEST)/*.result; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(foreach case,$(LAYOUT_CASES),layout-selftest-$(firstword $(subst :, ,$(case)))) > /dev/null 2>&1; \
+	failed=0; \
+	for case in $(foreach case,$(LAYOUT_CASES),$(firstword $(subst :, ,$(case)))); do \
+	  if [ -f $(LAYOUT_SELFTEST)/$$case.result ]; then cat $(LAYOUT_SELFTEST)/$$case.result; else echo "$$case: not run"; failed=1; fi; \
+	  grep -q ': failed as it should' $(LAYOUT_SELFTEST)/$$case.result 2>/dev/null || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+
+.PHONY: check-layout-selftest
