@@ -1,31 +1,229 @@
 Leduc-ULU integration notes
 ===========================
 
-One ``leduc_ulu`` instance serves each DDR5 channel of the controller. The block is delivered as a routed hard macro with its GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. Port names, protocols and registers are in the Leduc-ULU interface document.
+One ``leduc_ulu`` instance serves each DDR5 channel of the controller. The block is delivered as a routed hard macro from the timing ECO's layout (``make eco``), with the views that ``make views`` writes to ``build/flow/views``: GDS, LEF, Liberty for the SS, TT and FF corners, the final netlist, SPEF, the SDC of each mode and the pin order. Port names, protocols and registers are in the Leduc-ULU interface document. Unless a figure names another source, it is read from the ECO layout (``build/flow/eco/leduc_ulu.def``) or from the floorplan scripts that made it.
 
-Resets
-------
+Outline and keep-out
+--------------------
 
-``rst_core_n`` is the reset of the whole channel, not of the block alone. The fabric transaction layer's credit counter for this link and the memory controller's request, data and persist-completion queues for this channel must be reset together with it, and must stay quiet until it has been released. After a core reset the block clears its region epoch table, so software must reprogram every persistent region and then set ``CONTROL.ENABLE`` before the first credit is granted. ``STATUS.CORE_RESET`` tells software that this is needed.
+The die is a rectangle with its origin at the southwest corner. The northeast corner square is left free for the memory PHY's PLL. It holds no cell, macro or pin of the block, and its only metal is the edge of the M1 and M2 rails and of the M8 strap that are centred on its south edge.
 
-``rst_reg_n`` may be asserted on its own at any time. A register access in flight is then lost, and software must repeat it.
+==============  ==================================  ===================
+Item            Box (x0 y0 x1 y1, um)               Size (um)
+==============  ==================================  ===================
+Die             0 0 367.740 245.160                 367.740 x 245.160
+Core            1.080 1.080 366.660 244.080         365.580 x 243.000
+Keep-out (PLL)  318.708 196.020 367.740 245.160     49.032 x 49.140
+==============  ==================================  ===================
 
-Both resets must be held low for at least their minimum length (16 ``clk_core`` cycles, 4 ``clk_reg`` cycles) with the clocks running, because the synchronizers assert and release synchronously.
+The boxes are those of ``flow/floorplan/outline.mk``. Inside the keep-out every routing layer from M1 to M9 carries an obstruction of the block's own. Below M9 it starts 0.2 um above the keep-out's south edge, so that those rails and that strap are not cut.
+
+Note that the LEF view obstructs every layer from M1 to M9 over the whole die, keep-out included. A chip placer or router that reads only the LEF therefore sees neither the free keep-out nor the free tracks below. The DEF and GDS of the ECO layout show both.
+
+Pins
+----
+
+Signal pins are 0.3 um long and sit on the die edge. Bus bits run in ascending order along their edge (south to north on the west and east edges, west to east on the south edge), and the west and east edges alternate M4 and M6 from one pin to the next. No pin is on a reserved track. The exact position of every pin is in the pin-order view, ``build/flow/views/leduc_ulu_pins.txt``, which ``make views`` copies from the floorplan.
+
+=====  ============================  ===============================================  =================  ======
+Edge   Interface                     Ports, in order along the edge                   Span (um)          Layers
+=====  ============================  ===============================================  =================  ======
+west   fabric links                  ``fab_req_data``, ``fab_req_hdr``,               y 94.188 to        M4, M6
+                                     ``fab_req_sop``, ``fab_req_valid``,              159.036
+                                     ``fab_req_credit``, ``fab_cpl_ready``,
+                                     ``fab_cpl_valid``, ``fab_cpl_data``
+east   memory-controller channels    ``mc_wr_data``, ``mc_wr_strb``, ``mc_wr_addr``,  y 2.220 to         M4, M6
+                                     ``mc_wr_tag``, ``mc_wr_last``, ``mc_wr_valid``,  194.364
+                                     ``mc_wr_ready``, ``mc_rd_data``, ``mc_rd_tag``,
+                                     ``mc_rd_last``, ``mc_rd_valid``,
+                                     ``mc_rd_ready``, ``mc_rd_req_addr``,
+                                     ``mc_rd_req_tag``, ``mc_rd_req_valid``,
+                                     ``mc_rd_req_ready``, ``mc_pc_tag``,
+                                     ``mc_pc_valid``
+east   core clock and reset          ``rst_core_n``, ``clk_core``                     y 194.640 and      M6
+                                                                                      194.896
+south  register port                 ``clk_reg``, ``rst_reg_n``, ``reg_req``,         x 127.644 to       M5
+                                     ``reg_write``, ``reg_addr``, ``reg_wdata``,      166.956
+                                     ``reg_ack``, ``reg_rdata``, ``scan_en``,
+                                     ``test_mode``
+south  scan                          ``scan_in[k]`` with ``scan_out[k]`` beside it,   x 13.452 to        M5
+                                     k = 0 to 15, spread evenly                       354.780
+=====  ============================  ===============================================  =================  ======
+
+The supply pins are described under Power grid.
+
+Tracks for the chip's routes
+----------------------------
+
+Every fourth M6 and M7 track over the whole block is kept free for the chip's fabric-to-PHY routes. The block's signals are routed on M1 to M7, and its supply grid uses M1, M2, M8 and M9 and short via landings on M3 to M7, so on the layers up to M9 these tracks are the only place where the chip may route over the block.
+
+=====  ==========  ====================  ===============  ==============  =====
+Layer  Direction   First track (um)      Pitch (um)       Tracks          Width
+=====  ==========  ====================  ===============  ==============  =====
+M6     horizontal  y = 0.016             0.256            958             0.032
+M7     vertical    x = 0.016             0.256            1,437           0.032
+=====  ==========  ====================  ===============  ==============  =====
+
+The tracks are every fourth one of the DEF's M6 and M7 track grids (0.064 um), counted from the first. The rule check below holds the layout to them.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` (0.7 V) and ``VSS``. Its supply pins are vertical M9 straps over the whole core height, 0.48 um wide, at a pitch of 1.08 um for each net and interleaved 0.54 um apart. The straps under the keep-out stop at y = 195.98 um, just short of it.
+
+=======  =====  ======  ======================  ===================  ==========
+Net      Layer  Straps  First and last x (um)   y (um)               Width (um)
+=======  =====  ======  ======================  ===================  ==========
+``VDD``  M9     338     1.89 to 365.85          1.071 to 244.089     0.48
+``VSS``  M9     339     1.35 to 366.39          1.008 to 244.152     0.48
+=======  =====  ======  ======================  ===================  ==========
+
+The grid below the pins is built by ``flow/floorplan/pdn.tcl``:
+
+=====  ==============================================  ========================================
+Layer  Shapes                                          Width and pitch
+=====  ==============================================  ========================================
+M1     rails on every row edge                         0.018 um
+M2     rails over the M1 rails                         0.018 um
+M3-M7  via stacks from the M2 rails to M8, one every   one M3, M5 and M7 track each, off the
+       5.4 um along each rail, and from the macros'    reserved tracks
+       M4 supply pins
+M8     horizontal straps centred on the rails          0.144 um, 0.54 um for each net, VSS on
+                                                       even and VDD on odd row edges
+M9     vertical straps, the block's pins               0.48 um, 1.08 um for each net
+=====  ==============================================  ========================================
+
+The chip's grid joins the block on the M9 straps and must feed them along their whole length from the layer above, as a flip-chip bump grid or a chip-level mesh over M9 does. The sign-off's IR analysis feeds each net over its whole M9 pins, and the block's own static drop below rests on that. Feeding the straps only at their ends is not supported, because M9 is thin.
 
 Clocks
 ------
 
-``clk_core`` must be 1.4 GHz, derived from the memory PHY's PLL at half the DRAM clock, and enters on the east edge just below the northeast keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``. In scan shift both clocks are driven by the tester at up to 100 MHz.
+``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
-Floorplan at the chip level
----------------------------
+The insertion delay from each clock pin to the register clock pins is given below at each corner. The Liberty column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views at a 20 ps input slew. The other columns were measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are fed from above the leaves.
 
-The fabric links face west, the memory-controller channels east, and the register port, scan and ``clk_reg`` pins south. The northeast corner square (one fifth of the block height on a side) is left free for the PHY's PLL and holds no cell, macro or pin of the block. Every fourth M6 and M7 track across the block is kept free for the chip's fabric-to-PHY routes, and the block routes signals on M1 to M7 only. Power enters on the block's M9 straps.
+========  ======  =============  ========================  ==========  =============
+Clock     Corner  Liberty min /  Flops min / mean / max    Flop        Macros min /
+                  max (ps)       (ps)                      spread      max (ps)
+========  ======  =============  ========================  ==========  =============
+clk_core  SS      288.6 / 542.4  396.1 / 455.5 / 574.3     178.2       276.8 / 509.5
+clk_core  TT      221.4 / 392.9  283.7 / 332.3 / 413.4     129.7       210.2 / 370.1
+clk_core  FF      180.5 / 307.9  218.9 / 261.5 / 323.2     104.3       170.8 / 295.5
+clk_reg   SS      211.4 / 229.2  200.2 / 222.3 / 240.5     40.3        none
+clk_reg   TT      155.7 / 169.6  145.3 / 163.2 / 175.5     30.2        none
+clk_reg   FF      122.6 / 135.3  113.3 / 128.9 / 138.9     25.6        none
+========  ======  =============  ========================  ==========  =============
 
-Static IR drop
---------------
+``clk_core`` clocks 19,324 flops and the 35 macros, ``clk_reg`` the 128 flops of the register front end.
 
-The block's supply pins are its M9 straps (0.48 um wide at a 1.08 um pitch for each net), and the chip's grid must feed them along their length from above, as a flip-chip bump grid or a chip-level M10 mesh does. The block's own static drop is then well under its 3% budget of the 0.7 V supply per rail. Fed only at the ends of its straps, the block would drop about 4%, because M9 is thin, so that arrangement is not supported. The chip's grid adds its own drop, and the chip-level budget must leave the block's share.
+Port budgets
+------------
+
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (455.5 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
+
+==============================================  ========  ================  ================
+Ports                                           Clock     Input, max (ps)   Output, max (ps)
+==============================================  ========  ================  ================
+``fab_*``                                       clk_core  360               360
+``mc_*``                                        clk_core  285               285
+``scan_in[14:0]``, ``scan_out[14:0]``           clk_core  360               360
+``reg_*``, ``scan_in[15]``, ``scan_out[15]``    clk_reg   1800              1800
+every port in scan shift                        its own   2000              2000
+==============================================  ========  ================  ================
+
+An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
+
+Resets
+------
+
+Both resets are active low and are taken through a two-flop synchronizer in their own domain, so assertion and release are both synchronous. Each must be held low with its clock running for at least its minimum length.
+
+================  ========================  ==========================================================
+Reset             Minimum low time          Alone, it does this
+================  ========================  ==========================================================
+``rst_core_n``    16 ``clk_core`` cycles    clears the tracker, fence slots, ingress queue, every
+                                            register and the core half of the register crossing,
+                                            sweeps the region epoch table to 0 (256 cycles) and sets
+                                            ``STATUS.CORE_RESET``. No credit is granted until software
+                                            has cleared ``CORE_RESET``, reprogrammed the regions and
+                                            set ``CONTROL.ENABLE``. A register access already in the
+                                            crossing is carried out after the reset.
+``rst_reg_n``     4 ``clk_reg`` cycles      clears the register front end only, and ``reg_ack`` is 0
+                                            while it is low. An access already taken may or may not
+                                            take effect and is not acknowledged, so software repeats
+                                            it. The registers keep their values.
+================  ========================  ==========================================================
+
+``rst_core_n`` is the reset of the whole channel, not of the block alone. The fabric transaction layer's credit counter for this link and the memory controller's request, data and persist-completion queues for this channel must be reset with it, and no transfer may be offered to the core domain while it is low. In ``test_mode`` both synchronizers are bypassed and the reset ports act directly.
+
+Scan
+----
+
+The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are listed flop by flop in ``build/flow/db/scan_chains.txt``.
+
+=========================================  ==========  ==================================
+Ports                                      Clock       Flops
+=========================================  ==========  ==================================
+``scan_in[k]``, ``scan_out[k]``, k = 0-14  clk_core    1,288, or 1,289 for k = 3, 7, 11, 14
+``scan_in[15]``, ``scan_out[15]``          clk_reg     128
+=========================================  ==========  ==================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out`` is 0 in the RTL and carries the chain only in the layout.
+
+Power and IR drop
+-----------------
+
+The figures below are those of sign-off run 27 at commit b4e99a7, the last whole sign-off of the ECO layout.
+
+===========================================  ==========================================
+Figure                                       Value
+===========================================  ==========================================
+Power at 1.4 GHz, workload bench, typical    237.5 mW
+Static IR drop of the block, each rail       1.49% of 0.7 V (10.4 mV)
+Limit per rail                               3% (21 mV)
+Left for the chip's grid                     1.51% (10.6 mV) per rail
+===========================================  ==========================================
+
+The chip's own grid drop from its supply to the block's M9 straps must stay within the share that is left.
+
+Estimates
+---------
+
+The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
+
+* the insertion delay to the macros' clock pins (the macro column above),
+* the block's own setup margin at 1.4 GHz, whose worst path starts at the header SRAMs' read data (+7.8 ps at SS in sign-off run 27), and with it the ``minimum_period`` of 706.2 ps in the SS Liberty view,
+* the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
+
+Layout rule check
+-----------------
+
+``scripts/check_rules.tcl`` measures the three manufacturability rules of the hand-off on a routed layout. It reads a DEF (with the kit's LEFs from ``PLATFORM_DIR``, or from ``FLOW_HOME``) or an OpenROAD database, and is run from the project root:
+
+::
+
+    CHECK_DB=build/flow/eco/leduc_ulu.def openroad -exit -no_init scripts/check_rules.tcl
+
+It prints one line per item, ``PASS`` or ``FAIL``, the item and its figures, then ``check_rules: all rules met`` or ``check_rules: N rules missed``, and exits with 1 when a rule is missed. A missing layout, a layout without routed nets and a rule that cannot be measured fail with ``not measured`` and the reason. On the ECO layout it prints the lines below.
+
+===============  ==========================================  ==============================================================
+Rule             Fails when                                  Line on the ECO layout
+===============  ==========================================  ==============================================================
+``reserved``     a signal wire, via or supply shape          ``PASS reserved 711023 M6/M7 shapes, 0 nets touch a reserved
+                 overlaps a reserved M6 or M7 track. The     track (pitch 0.256 um)``
+                 line names up to five nets, each with the
+                 layer and track (um) it touches.
+``padding``      a cell of a master with five or more        ``PASS padding 312 listed masters, 48292 placed cells, 0
+                 signal pins has no free site on one side.   without a free site on each side``
+                 Fillers and decaps count as free. The line
+                 names up to five such cells.
+``clock_trunk``  under 95% of the trunk's wire is on M6 and  ``PASS clock_trunk 355 trunk nets, 23540.8 um of wire, 97.1%
+                 M7, or a trunk net longer than 20 um has    on M6 and M7 (at least 95%), 0 nets over 20 um with under 10%
+                 under 10% of its wire there. The line       there``
+                 names up to five such nets.
+===============  ==========================================  ==============================================================
+
+The trunk is every clock net, from ``clk_core`` and ``clk_reg`` down, that drives no register or macro clock pin. ``make check-layout-selftest`` plants one fault of each rule, and of the floorplan check's macros, pins, keep-out and scan items, in copies of the ECO layout's DEF, and passes only when each copy fails its own item and names what was planted.
 
 Log area and software
 ---------------------
