@@ -12,6 +12,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/pins.mk
 include ci.mk
 
 # the whole sign-off of the layout that is handed off, then the project's own
@@ -20,6 +21,7 @@ signoff: views
 	signoff run signoff/$(TOP).toml --record
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_rules.tcl
+	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory checks
 
 clean:

@@ -67,7 +67,7 @@ CTS_INPUTS = flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/hooks/global_route.tcl
 FINAL_INPUTS = flow/export/def.tcl
 ECO_INPUTS = flow/eco/eco.mk flow/eco/extract.tcl flow/eco/repair.tcl flow/export/def.tcl constraints/func.sdc
-VIEW_INPUTS = flow/export/views.tcl constraints/func.sdc constraints/scan_shift.sdc
+VIEW_INPUTS = flow/export/views.tcl flow/export/abstract.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 # synthesis, and the netlist read into the flow's database
 synth:
@@ -136,18 +136,20 @@ eco: final
 	  $(call extract,$(ECO)/$(TOP).def,$(ECO)/$(TOP).spef) > $(ECO)/extract_final.log 2>&1)
 
 # hand-off views of the ECO layout: Liberty for each corner, LEF, netlist,
-# SPEF, SDC, GDS, pin order
+# SPEF, SDC of each mode, GDS, pin order
 views: eco
 	$(call stage,views,eco,$(VIEW_INPUTS),routing,$(VIEWS)/$(TOP).gds, \
-	  mkdir -p $(VIEWS) && \
+	  rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
 	  grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/$(TOP)_views.sdc && \
 	  cp $(ECO)/$(TOP).spef $(VIEWS)/$(TOP).spef && \
 	  for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC=$(abspath $(VIEWS)/$(TOP)_views.sdc) VIEW_SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
 	      DB_FILE=$(abspath $(ECO)/$(TOP).odb) $(router_session) flow/export/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    grep -h "worst slack" $(VIEWS)/$$corner.log | sed "s/^/$$corner: /"; \
 	  done && \
+	  VIEW_DIR=$(abspath $(VIEWS)) DB_FILE=$(abspath $(ECO)/$(TOP).odb) $(router_session) flow/export/abstract.tcl > $(VIEWS)/abstract.log 2>&1 && \
+	  grep -h "^abstract:" $(VIEWS)/abstract.log | tail -n 1 && \
 	  cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc && cp constraints/scan_shift.sdc $(VIEWS)/$(TOP)_scan_shift.sdc && \
-	  cp $(RESULTS)/pin_order.txt $(VIEWS)/$(TOP)_pins.txt && \
 	  cp $(ECO)/$(TOP).gds $(VIEWS)/$(TOP).gds)
 
 .PHONY: synth floorplan place cts route final eco views
