@@ -5,6 +5,87 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set tech [$block getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# straps beside wide obstructions
+# The keep-out's obstructions are far wider than 1 um, so an M8 or M9 strap
+# that runs alongside one for more than 1.8 um must stay 1 um from it. The
+# grid generator cuts the straps that cross an obstruction but not those that
+# pass this close, so such a strap is left out over its whole length.
+proc obstruction_side {layer center half} {
+  upvar block block core core
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set along [expr {$horizontal ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} {
+      continue
+    }
+    if {$horizontal} {
+      lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] along_low along_high low high
+    } else {
+      lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] along_low along_high low high
+    }
+    set run [expr {min([lindex $along 1], $along_high) - max([lindex $along 0], $along_low)}]
+    if {$run <= 0} {
+      continue
+    }
+    set spacing [$layer getSpacing [expr {min([$box getDX], [$box getDY])}] $run]
+    if {$center + $half > $low - $spacing && $center + $half <= $low} {
+      return -1
+    }
+    if {$center - $half < $high + $spacing && $center - $half >= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Straps of one set at a pitch, in runs between the sets left out. Each run
+# holds every net of the set, because the grid generator drops an M9 strap that
+# comes 0.06 um from one of another run.
+proc add_straps {layer_name nets width spacing pitch offset} {
+  upvar block block tech tech core core dbu dbu skipped skipped
+  set layer [$tech findLayer $layer_name]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [list [$core yMin] [$core yMax]] low high
+  } else {
+    lassign [list [$core xMin] [$core xMax]] low high
+  }
+  set step [expr {round($pitch * $dbu)}]
+  set half [expr {round($width * $dbu) / 2}]
+  set shift [expr {round(($width + $spacing) * $dbu)}]
+  set first [expr {$low + round($offset * $dbu)}]
+  set start $first
+  for {set center $first} {$center <= $high} {incr center $step} {
+    set near 0
+    set strap $center
+    foreach net_name $nets {
+      set side [obstruction_side $layer $strap $half]
+      if {$side != 0} {
+        dict set skipped $layer_name $net_name $strap $side
+        set near 1
+      }
+      incr strap $shift
+    }
+    if {!$near} {
+      continue
+    }
+    if {$center > $start} {
+      add_pdn_stripe -grid core -layer $layer_name -nets $nets -width $width -spacing $spacing -pitch $pitch \
+        -offset [expr {double($start - $low) / $dbu}] -number_of_straps [expr {($center - $start) / $step}]
+    }
+    set start [expr {$center + $step}]
+  }
+  if {$start <= $high} {
+    add_pdn_stripe -grid core -layer $layer_name -nets $nets -width $width -spacing $spacing -pitch $pitch \
+      -offset [expr {double($start - $low) / $dbu}]
+  }
+}
+
 # rails, straps over the rails on M8, straps on M9 as the block's pins
 # M8 straps are centred on the rails, VSS on even and VDD on odd row edges.
 # M9 straps stay under 0.5 um, the widest with the 0.04 um spacing, so that
@@ -12,8 +93,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.144 -spacing 0.126 -pitch 0.54 -offset 0
-add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 0.27
+set skipped [dict create]
+add_straps M8 VSS 0.144 0 0.54 0
+add_straps M8 VDD 0.144 0 0.54 0.27
+add_straps M9 {VSS VDD} 0.48 0.06 1.08 0.27
+dict for {layer_name nets} $skipped {
+  dict for {net_name straps} $nets {
+    puts "pdn: $layer_name $net_name straps left out beside obstructions: [dict size $straps]"
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -22,10 +110,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # reserved tracks. Each stack runs up one M3, M5 and M7 track; the M5 landing
 # is stretched to the nearest free M6 track, and the M7 landing back to the
 # strap over the rail.
-set block [ord::get_db_block]
-set tech [$block getTech]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+
 # A stack has six cuts in series (about 75 ohm), so one every 5.4 um along a
 # rail keeps its share of the drop under 1 mV at 4 uA/um2.
 set column_pitch [expr {round(5.4 * $dbu)}]
@@ -108,7 +193,7 @@ proc landing {swire layer_name x0 y0 x1 y1} {
 # from M4 at (x5, y4) or from an M2 rail at y, up to the M8 strap at y8
 proc stack {swire column y4 y8 {rail ""}} {
   upvar m3_tracks m3_tracks m5_tracks m5_tracks m6_free m6_free m7_free m7_free via via
-  upvar tech tech half_width half_width min_length min_length
+  upvar tech tech half_width half_width min_length min_length landed landed
   set x7 [nearest $m7_free $column]
   set x5 [nearest $m5_tracks $x7]
   if {$rail ne ""} {
@@ -125,15 +210,24 @@ proc stack {swire column y4 y8 {rail ""}} {
   landing $swire M6 $x5 $y6 $x7 $y6
   odb::dbSBox_create $swire $via(VIA67) $x7 $y6 STRIPE
   landing $swire M7 $x7 $y6 $x7 $y8
-  odb::dbSBox_create $swire $via(VIA78) $x7 $y8 STRIPE
+  if {![dict exists $landed $x7 $y8]} {
+    odb::dbSBox_create $swire $via(VIA78) $x7 $y8 STRIPE
+    dict set landed $x7 $y8 1
+  }
 }
 
 # strap centres: VSS on even row edges from the core's south edge, VDD on odd
+# A stack whose strap was left out lands on the next strap of its net away
+# from the obstruction, which stacks of the rails in between may share.
 proc strap_center {net_name y} {
-  upvar core core strap_pitch strap_pitch row_height row_height
+  upvar core core strap_pitch strap_pitch row_height row_height skipped skipped
   set phase [expr {$net_name eq "VDD" ? $row_height : 0}]
   set steps [expr {round(double($y - [$core yMin] - $phase) / $strap_pitch)}]
-  return [expr {[$core yMin] + $phase + $steps * $strap_pitch}]
+  set center [expr {[$core yMin] + $phase + $steps * $strap_pitch}]
+  while {[dict exists $skipped M8 $net_name $center]} {
+    incr center [expr {[dict get $skipped M8 $net_name $center] * $strap_pitch}]
+  }
+  return $center
 }
 
 proc columns {net_name low high {pitch 0}} {
@@ -151,6 +245,7 @@ proc columns {net_name low high {pitch 0}} {
   return $result
 }
 
+set landed [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   $net setSpecial
@@ -189,7 +284,7 @@ dict for {key spans} $rails {
   foreach span $merged {
     lassign $span low high
     foreach x [columns $net_name [expr {$low + $end_margin}] [expr {$high - $end_margin}]] {
-      stack $swires($net_name) $x $y4 $y $y
+      stack $swires($net_name) $x $y4 [strap_center $net_name $y] $y
       incr count($net_name)
     }
   }
