@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 DESIGN = "leduc_ulu"
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
@@ -162,16 +163,83 @@ def violation_count(sections, title, prefix, path):
 
 
 # unconstrained endpoints
-def setup_warnings(lines, start, end):
-    warnings = []
+def setup_warnings(lines, start, end, path):
+    """The check_setup warnings as {kind: names listed under it}."""
+    counts = {}
+    listed = {}
+    kind = None
     for line in lines[start:end]:
         match = re.match(r"Warning: There (?:is|are) (\d+) (.*?)\.?\s*$", line)
         if match:
-            warnings.append(f"{match.group(1)} {match.group(2)}")
-    return warnings
+            kind = re.sub(r"^(input port|unconstrained endpoint)\b(?!s)", r"\1s", match.group(2))
+            counts[kind] = counts.get(kind, 0) + int(match.group(1))
+            listed.setdefault(kind, [])
+        elif kind is not None and line.startswith("  ") and line.strip():
+            listed[kind].append(line.strip())
+    for kind, count in counts.items():
+        if count != len(listed[kind]):
+            raise Unreadable(f"{os.path.basename(path)} counts {count} {kind} but lists {len(listed[kind])}")
+    return listed
 
 
-def check_constrained(sections, finish_lines, logs):
+def read_allowed(path):
+    """Unread inputs and synchronized ports of the main mode that the sign-off configuration states."""
+    try:
+        with open(path, "rb") as source:
+            config = tomllib.load(source)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    modes = [mode.get("name") for mode in config.get("mode", [])]
+    unread = set()
+    for entry in config.get("allow", []):
+        if entry.get("what") == "unread_input":
+            unread.update(entry.get("names", []))
+    synchronized = set()
+    for entry in config.get("crossing", []):
+        if entry.get("scheme") == "synchroniser" and (not modes or modes[0] in entry.get("modes", modes)):
+            synchronized.update(entry.get("from", []))
+    if not unread and not synchronized:
+        raise Unreadable(f"{path} states no unread input and no synchronized port")
+    return unread, synchronized
+
+
+# The timer lists a synchronized port as an input without a delay, and the
+# first stage of its synchronizer as an unconstrained endpoint: the flop input
+# that the port reaches through buffers and inverters alone.
+def first_stages(port, pin_net, net_pins, components):
+    stages = set()
+    seen = set()
+    pending = [pin_net[("PIN", port)]] if ("PIN", port) in pin_net else []
+    if not pending:
+        raise Unreadable(f"the final DEF has no port {port}")
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in net_pins[net]:
+            master = components.get(instance, ("",))[0]
+            if re.match(r"(BUF|HB|INV)", master) and pin == "A" and (instance, "Y") in pin_net:
+                pending.append(pin_net[(instance, "Y")])
+            elif re.search(r"DFF|SDF", master) and pin == "D":
+                stages.add(instance.replace("\\", "") + "/D")
+    if not stages:
+        raise Unreadable(f"no flop is reached from {port} through buffers and inverters alone")
+    return stages
+
+
+def compare(found, expected, noun):
+    extra = sorted(set(found) - expected)
+    missing = sorted(expected - set(found))
+    problems = []
+    if extra:
+        problems.append(f"{noun} not stated: {' '.join(extra)}")
+    if missing:
+        problems.append(f"{noun} stated but not listed: {' '.join(missing)}")
+    return problems
+
+
+def check_constrained(sections, finish_lines, logs, finish_path, allowed_path, nets, components):
     titles = [title for title in sections if "check_setup" in title]
     if not titles:
         floorplan = os.path.join(logs, "2_1_floorplan.log")
@@ -180,14 +248,42 @@ def check_constrained(sections, finish_lines, logs):
             lines = read_lines(floorplan)
             for index, line in enumerate(lines):
                 if line.strip() == "Floorplan check_setup":
-                    found = setup_warnings(lines, index + 1, min(index + 40, len(lines)))
-                    earlier = f" (the floorplan's check_setup: {', '.join(found) or 'clean'})"
+                    found = setup_warnings(lines, index + 1, min(index + 40, len(lines)), floorplan)
+                    summary = ", ".join(f"{len(names)} {kind}" for kind, names in found.items())
+                    earlier = f" (the floorplan's check_setup: {summary or 'clean'})"
         raise Unreadable("6_finish.rpt has no check_setup section" + earlier)
-    warnings = []
+    warnings = {}
     for title in titles:
         for start, body in sections[title]:
-            warnings += setup_warnings(finish_lines, start, start + len(body))
-    return not warnings, ", ".join(warnings) or "check_setup is clean"
+            for kind, names in setup_warnings(finish_lines, start, start + len(body), finish_path).items():
+                warnings.setdefault(kind, []).extend(names)
+
+    unread, synchronized = read_allowed(allowed_path)
+    if nets is None:
+        raise Unreadable("the final DEF cannot be read for the synchronizers' first stages")
+    # crossings from registers have no place in the port lists
+    pin_net = {connection: net["name"] for net in nets for connection in net["connections"]}
+    net_pins = {net["name"]: net["connections"] for net in nets}
+    synchronized = {name for name in synchronized if ("PIN", name) in pin_net}
+    stages = set()
+    for port in sorted(synchronized):
+        stages |= first_stages(port, pin_net, net_pins, components)
+
+    expected = {"input ports missing set_input_delay": synchronized,
+                "unconstrained endpoints": unread | stages}
+    problems = []
+    for kind in warnings:
+        if kind not in expected:
+            problems.append(f"{len(warnings[kind])} {kind}: {' '.join(warnings[kind])}")
+    problems += compare(warnings.get("input ports missing set_input_delay", []),
+                        synchronized, "inputs without a delay")
+    problems += compare(warnings.get("unconstrained endpoints", []),
+                        unread | stages, "unconstrained endpoints")
+    if problems:
+        return False, "; ".join(problems)
+    return True, (f"{len(synchronized)} inputs without a delay (synchronized ports) and "
+                  f"{len(unread | stages)} unconstrained endpoints ({len(unread)} unread inputs, "
+                  f"{len(stages)} first synchronizer stages), as {os.path.basename(allowed_path)} states")
 
 
 # placement and macros from the final DEF
@@ -252,12 +348,14 @@ def read_def(path):
                 if text.startswith("- "):
                     if net is not None:
                         nets.append(net)
-                    net = {"name": text.split()[1], "pins": 0, "routed": False, "header": True}
+                    net = {"name": text.split()[1], "pins": 0, "connections": [], "routed": False, "header": True}
                 if net is None:
                     raise Unreadable(f"cannot read line {number} of {os.path.basename(path)}: {text!r}")
                 if net["header"]:
                     head = text.split("+", 1)[0]
-                    net["pins"] += len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
+                    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                    net["pins"] += len(connections)
+                    net["connections"] += connections
                     if "+" in text or text.endswith(";"):
                         net["header"] = False
                 if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b", text):
@@ -343,6 +441,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="default: FLOW/db/6_final.def")
     parser.add_argument("--pending", action="append", help="default: signoff/pending")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--allowed", default="signoff/leduc_ulu.common.toml",
+                        help="sign-off configuration with the unread inputs and synchronized ports")
     arguments = parser.parse_args()
 
     base = os.path.join("asap7", DESIGN, "base")
@@ -382,15 +482,23 @@ def main():
             raise finish_error
         return function(*parameters)
 
+    try:
+        die, components, nets, supplies = read_def(def_file)
+        def_error = None
+    except (Unreadable, OSError, ValueError) as error:
+        components, nets, def_error = {}, None, error
+
     run("routing", "drc", check_drc, reports, logs)
     run("slack", "setup", finish, check_setup_slack, sections, finish_path)
     run("slack", "hold", finish, check_hold_slack, sections, finish_path)
-    run("constrained", "endpoints", finish, check_constrained, sections, finish_lines, logs)
+    run("constrained", "endpoints", finish, check_constrained, sections, finish_lines, logs, finish_path,
+        arguments.allowed, nets, components)
 
     try:
+        if def_error is not None:
+            raise def_error
         with open(arguments.design) as source:
             macros = json.load(source)["macros"]
-        die, components, nets, supplies = read_def(def_file)
         dbu_match = None
         with open(def_file, errors="replace") as source:
             for line in source:

@@ -133,6 +133,12 @@ check-flow-selftest:
 	mkdir -p $(FLOW_SELFTEST)/garbled && cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_SELFTEST)/garbled/; \
 	sed 's/^wns max .*/wns max n\/a/' $(FLOW_REPORTS)/6_finish.rpt > $(FLOW_SELFTEST)/garbled/6_finish.rpt; \
 	$(call expect_flow_fail,finish_garbled,slack:setup,--reports $(FLOW_SELFTEST)/garbled,cannot read line); \
+	mkdir -p $(FLOW_SELFTEST)/endpoint && cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_SELFTEST)/endpoint/; \
+	awk '/^Warning: There are [0-9]+ unconstrained endpoints/ { print "Warning: There are " $$4 + 1 " unconstrained endpoints."; \
+	  print "  fab_req_valid"; next } { print }' $(FLOW_REPORTS)/6_finish.rpt > $(FLOW_SELFTEST)/endpoint/6_finish.rpt; \
+	$(call expect_flow_fail,endpoint_planted,constrained:endpoints,--reports $(FLOW_SELFTEST)/endpoint,unconstrained endpoints not stated: fab_req_valid); \
+	sed 's/, "reg_addr\[1\]"//' signoff/$(TOP).common.toml > $(FLOW_SELFTEST)/allowed.toml; \
+	$(call expect_flow_fail,allowed_dropped,constrained:endpoints,--allowed $(FLOW_SELFTEST)/allowed.toml,unconstrained endpoints not stated: reg_addr\[1\]); \
 	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; exit 1; fi
 
 .PHONY: check-flow check-flow-selftest
