@@ -20,6 +20,13 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode is 1 under test: the reset ports drive the internal resets past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# resets
+# In test mode the synchronizers are bypassed: rst_core_n drives the core reset and every unit's copy directly, and rst_reg_n the front end's reset.
+# The tester holds rst_core_n high for the whole shift, so it is a constant here.
+set_case_analysis 1 [get_ports rst_core_n]
+# The tester holds rst_reg_n high for the whole shift, so it is a constant here.
+set_case_analysis 1 [get_ports rst_reg_n]
+
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -44,16 +51,6 @@ set_input_delay {*}$reg_outside -max 2000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 2000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
-
-# resets
-# rst_core_n is asynchronous in this mode too and reaches only the first stage of its synchronizer, bounded by one shift period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_core_n]
-# rst_core_n has no hold relation to clk_core, since the synchronizer resolves it.
-set_false_path -hold -from [get_ports rst_core_n]
-# rst_reg_n is asynchronous in this mode too and reaches only the first stage of its synchronizer, bounded by one shift period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
-# rst_reg_n has no hold relation to clk_reg, since the synchronizer resolves it.
-set_false_path -hold -from [get_ports rst_reg_n]
 
 # crossings between clk_core and clk_reg
 # The tester runs the two clocks from separate sources, and no chain crosses domains, so functional crossings keep the bound of one shift period.
