@@ -199,6 +199,9 @@ module ulu_tb;
   // core reset control
   int core_reset_request = 0;
   int core_reset_left = 0;
+  longint core_reset_at = -1;
+  longint core_fall_cycle = -1;
+  longint core_fall_reg_cycle = -1;
 
   // fabric sender
   ulu_request send_queue[$];
@@ -206,6 +209,7 @@ module ulu_tb;
   longint credits_granted = 0;
   longint credit_cycles[$];
   bit log_credits = 1'b0;
+  bit credit_locked = 1'b0;
   bit second_pending = 1'b0;
   bit [255:0] second_data = '0;
   int forced_idle = 0;
@@ -272,10 +276,16 @@ module ulu_tb;
   end
 
   task automatic core_reset_step();
+    if (core_reset_at >= 0 && cycle >= core_reset_at) begin
+      core_reset_request = 16;
+      core_reset_at = -1;
+    end
     if (core_reset_request > 0) begin
       rst_core_n = 1'b0;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
+      core_fall_cycle = cycle;
+      core_fall_reg_cycle = reg_cycle;
     end
     else if (core_reset_left > 0) begin
       core_reset_left--;
@@ -322,6 +332,8 @@ module ulu_tb;
     if (!core_live)
       return;
     if (fab_req_credit === 1'b1) begin
+      if (credit_locked)
+        fail("credit returned after a core reset before CORE_RESET was cleared and ENABLE written again");
       credits++;
       credits_granted++;
       if (log_credits)
@@ -693,6 +705,8 @@ module ulu_tb;
   bit reg_inject_write = 1'b0;
   bit [11:0] reg_inject_address = '0;
   bit [31:0] reg_inject_wdata = '0;
+  reg_transfer reset_target = null;
+  int reset_target_offset = 0;
   longint reg_acks = 0;
   int reg_release_wait = 0;
 
@@ -773,6 +787,7 @@ module ulu_tb;
         reg_current.done = 1'b1;
         reg_current.ack_time = $realtime;
         reg_current.ack_cycle = cycle;
+        reg_current.ack_reg_cycle = reg_cycle;
         if (trace)
           $display("trace %0t reg cycle %0d: access to %h done", $realtime, reg_cycle, reg_current.address);
         reg_acks++;
@@ -818,6 +833,8 @@ module ulu_tb;
     reg_wdata = reg_current.wdata;
     reg_current.issue_cycle = cycle;
     reg_current.issue_time = $realtime;
+    if (reg_current == reset_target)
+      core_reset_at = cycle + reset_target_offset;
   endtask
 
   task automatic reg_access(reg_transfer transfer);
@@ -919,9 +936,19 @@ module ulu_tb;
     model.depth = value[7:0] >= 32 && value[7:0] <= 128 ? value[7:0] : 96;
   endtask
 
+  reg_transfer enable_transfer = null;
+
   task automatic enable_link();
-    reg_write_word(REG_CONTROL, 32'h1);
+    reg_transfer transfer = new();
+    transfer.write = 1'b1;
+    transfer.address = REG_CONTROL;
+    transfer.wdata = 32'h1;
+    reg_access(transfer);
+    if (!transfer.acked)
+      fail("CONTROL.ENABLE write not acknowledged");
+    enable_transfer = transfer;
     enabled = 1'b1;
+    reg_expect(REG_CONTROL, 1, "CONTROL after enable");
   endtask
 
   task automatic wait_credits(int expected, int limit = 2000);
@@ -964,6 +991,10 @@ module ulu_tb;
     wait (core_live && rst_core_n && rst_reg_n);
     repeat (4) @(posedge clk_reg);
     read_depth();
+
+    // power-up is a core reset, so CORE_RESET must be cleared before the enable takes
+    reg_expect(REG_STATUS, STATUS_CORE_RESET, "STATUS at power-up", STATUS_CORE_RESET);
+    clear_status(STATUS_CORE_RESET);
     set_log(size_log2, idle_cycles);
     program_regions();
     enable_link();
@@ -1153,23 +1184,29 @@ module ulu_tb;
       fail($sformatf("%s: new line of %s not written after %0d cycles", what, request.describe(), limit));
   endtask
 
-  // sustained logged writes at the media latency bound
+  // sustained logged writes at the media latency bound, measured in steady state
   task automatic test_workload();
     int since_fence = 0;
     int fence_every;
     int region;
+    longint logged;
     longint start_cycle = -1;
     longint start_count = 0;
-    longint window;
+    longint early_start_cycle = -1;
+    longint early_start_count = 0;
+    longint early_end_cycle = -1;
+    longint early_end_count = 0;
     real interval;
+    real early_interval;
 
     bring_up(16);
     rd_latency_min = 60;
     rd_latency_max = 60;
     pc_latency_min = (7 * model.depth - 45 - 60) / 2;
     pc_latency_max = pc_latency_min;
-    window = 4 * model.depth;
-    watchdog_cycles = cycle + 60000;
+
+    // 20 x depth logged writes at up to 50 cycles each
+    watchdog_cycles = cycle + 1000 * model.depth;
     $display("workload: depth %0d, read latency %0d, persist latency %0d", model.depth, rd_latency_min,
              pc_latency_min);
 
@@ -1186,16 +1223,33 @@ module ulu_tb;
         end
       end
       @(posedge clk_core);
-      if (start_cycle < 0 && model.logged_new_lines >= model.depth) begin
-        start_cycle = cycle;
-        start_count = model.logged_new_lines;
+      logged = model.logged_new_lines;
+
+      // earlier window: from depth writes, 4 x depth long
+      if (early_start_cycle < 0 && logged >= model.depth) begin
+        early_start_cycle = cycle;
+        early_start_count = logged;
       end
-      if (start_cycle >= 0 && model.logged_new_lines >= start_count + window)
+      if (early_start_cycle >= 0 && early_end_cycle < 0 && logged >= early_start_count + 4 * model.depth) begin
+        early_end_cycle = cycle;
+        early_end_count = logged;
+      end
+
+      // steady state: from 4 x depth writes, 16 x depth long
+      if (start_cycle < 0 && logged >= 4 * model.depth) begin
+        start_cycle = cycle;
+        start_count = logged;
+      end
+      if (start_cycle >= 0 && logged >= start_count + 16 * model.depth)
         break;
     end
-    interval = real'(cycle - start_cycle) / real'(model.logged_new_lines - start_count);
-    $display("workload: %0d logged writes in cycles %0d to %0d", model.logged_new_lines - start_count,
-             start_cycle, cycle);
+    early_interval = real'(early_end_cycle - early_start_cycle) / real'(early_end_count - early_start_count);
+    interval = real'(cycle - start_cycle) / real'(logged - start_count);
+    $display("workload: %0d logged writes in cycles %0d to %0d, %0.2f cycles each (from write %0d to %0d)",
+             early_end_count - early_start_count, early_start_cycle, early_end_cycle, early_interval,
+             early_start_count, early_end_count);
+    $display("workload: %0d logged writes in cycles %0d to %0d after a warm-up of %0d", logged - start_count,
+             start_cycle, cycle, start_count);
     $display("FIGURE write_interval_cycles %0.2f", interval);
   endtask
 
@@ -1386,6 +1440,47 @@ module ulu_tb;
         wait_resolved(fence, 1000, $sformatf("fence around a free at offset %0d", offset));
         wait_credits(32, 200);
       end
+
+    // a held write takes its entry while nearly every other entry is the tail of its own line, and a
+    // second write to each of those lines must then wait for that tail alone
+    begin
+      bit [23:0] hot_offset = fresh_offset();
+      bit [23:0] offsets[$];
+      ulu_request tails[$];
+      ulu_request held;
+      ulu_request next;
+
+      for (int i = 0; i < model.depth - 3; i++) begin
+        ulu_request write;
+        offsets.push_back(fresh_offset());
+        write = make_write(persistent_regions[i % 6], offsets[i]);
+        write.park_new = 1'b1;
+        tails.push_back(write);
+        send(write);
+      end
+      foreach (tails[i])
+        wait_condition_new(tails[i], 3000, "tails of other lines");
+      first = make_write(9, hot_offset);
+      first.park_new = 1'b1;
+      held = make_write(9, hot_offset);
+      send(first);
+      send(held);
+      wait_condition_new(first, 2000, "tails of other lines");
+      wait_cycles(40);
+
+      foreach (tails[i]) begin
+        next = make_write(persistent_regions[i % 6], offsets[i]);
+        send(next);
+        wait_cycles(30);
+        if (next.read_issued || next.new_seen)
+          fail($sformatf("%s went ahead of %s, which has not persisted", next.describe(), tails[i].describe()));
+        void'(release_persist(tails[i], LINE_NEW));
+        wait_resolved(next, 1000, $sformatf("write behind tail %0d of %0d", i, tails.size()));
+      end
+      void'(release_persist(first, LINE_NEW));
+      wait_resolved(held, 1000, "held write behind its own line");
+      drain("tails of other lines");
+    end
   endtask
 
   // partial header lines and a late old line
@@ -1808,7 +1903,7 @@ module ulu_tb;
     drain("malformed");
     check_counters("malformed");
     clear_status(STATUS_MALFORMED);
-    reg_expect(REG_STATUS, STATUS_SWEEP_DONE | STATUS_CORE_RESET, "STATUS after clearing MALFORMED");
+    reg_expect(REG_STATUS, STATUS_SWEEP_DONE, "STATUS after clearing MALFORMED");
 
     // a stray beat alone, then a write and a fence on the same region
     send(make_stray());
@@ -1946,8 +2041,10 @@ module ulu_tb;
       @(posedge clk_reg);
   endtask
 
-  // program the log and regions again and open the link
+  // clear CORE_RESET, program the log and regions again and open the link
   task automatic restart_link(int traffic);
+    reg_expect(REG_STATUS, status_core_reset ? STATUS_CORE_RESET : 0, "STATUS before a restart", STATUS_CORE_RESET);
+    clear_status(STATUS_CORE_RESET);
     set_log(16, rng_test.range(8, 40));
     program_regions();
     reg_expect(REG_CONTROL, 0, "CONTROL before enable");
@@ -1977,6 +2074,74 @@ module ulu_tb;
     if (earliest >= 0 && credit_cycles[0] < earliest)
       fail($sformatf("first credit in cycle %0d, before the region table sweep ended (%0d)", credit_cycles[0],
                      earliest));
+  endtask
+
+  // the reset is scheduled from the clk_reg edge that raises reg_req, because a test woken later
+  // has already missed the first clk_core cycles of the crossing
+  task automatic reset_across_enable();
+    int core_span = int'(enable_transfer.ack_cycle - enable_transfer.issue_cycle);
+    int reg_span = int'(enable_transfer.ack_reg_cycle - enable_transfer.issue_reg_cycle);
+    bit core_hit[longint];
+    bit reg_hit[longint];
+    reg_transfer transfer;
+    ulu_request write;
+    string where;
+
+    $display("resets: an enable crosses in %0d clk_core and %0d clk_reg cycles", core_span, reg_span);
+    for (int offset = 1; offset <= core_span + 1; offset++) begin
+      transfer = new();
+      transfer.write = 1'b1;
+      transfer.address = REG_CONTROL;
+      transfer.wdata = 32'h1;
+      reset_target = transfer;
+      reset_target_offset = offset;
+      reg_queue.push_back(transfer);
+      while (core_reset_at >= 0 || !transfer.issued || core_reset_request != 0)
+        @(posedge clk_core);
+      reset_target = null;
+      credit_locked = 1'b1;
+      core_hit[core_fall_cycle - transfer.issue_cycle] = 1'b1;
+      reg_hit[core_fall_reg_cycle - transfer.issue_reg_cycle] = 1'b1;
+      where = $sformatf("core reset in clk_core cycle %0d (clk_reg cycle %0d) of an enable",
+                        core_fall_cycle - transfer.issue_cycle, core_fall_reg_cycle - transfer.issue_reg_cycle);
+      wait_core_release();
+      wait_access(transfer);
+      if (!transfer.acked)
+        fail($sformatf("%s: the enable was never acknowledged", where));
+
+      // enable cleared, and ignored while CORE_RESET is set
+      reg_expect(REG_CONTROL, 0, {where, ": CONTROL"});
+      reg_expect(REG_STATUS, STATUS_CORE_RESET, {where, ": STATUS"}, STATUS_CORE_RESET);
+      reg_write_word(REG_CONTROL, 32'h1);
+
+      // past the end of the sweep, where credits would start
+      while (cycle < core_rise_cycle + 320)
+        @(posedge clk_core);
+      reg_expect(REG_CONTROL, 0, {where, ": CONTROL after an enable with CORE_RESET set"});
+
+      // bring-up order
+      clear_status(STATUS_CORE_RESET);
+      set_log(16, 32);
+      program_region(5, 32'(rng_test.next()), 2'b01);
+      credit_locked = 1'b0;
+      log_credits = 1'b1;
+      credit_cycles.delete();
+      enable_link();
+      wait_credits(32);
+      check_credit_burst(-1);
+      write = make_write(5, fresh_offset());
+      send(write);
+      wait_resolved(write, 2000, where);
+      if (write.resolved && !write.header_seen)
+        fail($sformatf("%s: %s persisted without a record", where, write.describe()));
+    end
+
+    for (int k = 1; k <= core_span; k++)
+      if (!core_hit.exists(k))
+        fail($sformatf("bench: no core reset fell in clk_core cycle %0d of the enable", k));
+    for (int k = 0; k <= reg_span; k++)
+      if (!reg_hit.exists(k))
+        fail($sformatf("bench: no core reset fell in clk_reg cycle %0d of the enable", k));
   endtask
 
   task automatic test_resets();
@@ -2029,7 +2194,6 @@ module ulu_tb;
     check_region(6);
     wait_cycles(100);
     restart_link(120);
-    clear_status(STATUS_CORE_RESET);
 
     // register reset alone in mid-traffic, then an access in its first cycle
     queue_traffic(200);
@@ -2056,31 +2220,36 @@ module ulu_tb;
     drain("register reset", 40000);
     check_counters("register reset");
 
-    // both resets together in mid-traffic, enable written before the sweep ends
+    // both resets together in mid-traffic. No region is programmed, so CORE_RESET is cleared and the
+    // enable written before the sweep ends, and the credits must still wait for the sweep.
     queue_traffic(200);
     wait_cycles(250);
     core_reset_request = 16;
     reg_reset_request = 4;
-    transfer = start_access(1'b1, REG_CONTROL, 32'h1, 1'b1);
+    transfer = start_access(1'b1, REG_STATUS, STATUS_CORE_RESET, 1'b1);
+    probe = start_access(1'b1, REG_CONTROL, 32'h1, 1'b1);
     wait_core_release();
     log_credits = 1'b1;
     credit_cycles.delete();
     wait_reg_release();
-    wait_access(transfer);
-    if (!transfer.acked) begin
-      fail("CONTROL write after both resets not acknowledged");
+    wait_access(probe);
+    if (!transfer.acked || !probe.acked) begin
+      fail("STATUS or CONTROL write after both resets not acknowledged");
+      clear_status(STATUS_CORE_RESET);
       reg_write_word(REG_CONTROL, 32'h1);
     end
+    status_core_reset = 1'b0;
     enabled = 1'b1;
+    if (probe.ack_cycle >= core_rise_cycle + 256)
+      fail($sformatf("bench: enable after both resets done in cycle %0d, after the sweep", probe.ack_cycle));
+    reg_expect(REG_CONTROL, 1, "CONTROL after an enable in the sweep");
     wait_credits(32, 3000);
     check_credit_burst(core_rise_cycle + 256);
-    reg_expect(REG_STATUS, STATUS_CORE_RESET | STATUS_SWEEP_DONE, "STATUS after both resets");
+    reg_expect(REG_STATUS, STATUS_SWEEP_DONE, "STATUS after both resets");
     set_log(16, 24);
-    program_regions();
     queue_traffic(120);
     drain("both resets", 40000);
     check_counters("both resets");
-    clear_status(STATUS_CORE_RESET);
 
     // core reset in each cycle of a register transfer
     for (int offset = 0; offset < 72; offset++) begin
@@ -2171,6 +2340,7 @@ module ulu_tb;
     end
 
     restart_link(150);
+    reset_across_enable();
   endtask
 
   // every register of the map
@@ -2261,6 +2431,13 @@ module ulu_tb;
     reg_expect(12'h050, 0, "unlisted address after a write");
     reg_expect(12'h038, 0, "unlisted address after a write");
 
+    // enable ignored while CORE_RESET is set
+    reg_write_word(REG_CONTROL, 32'h1);
+    wait_cycles(60);
+    reg_expect(REG_CONTROL, 0, "CONTROL after an enable with CORE_RESET set");
+    if (credits != 0)
+      fail($sformatf("%0d credits granted for an enable with CORE_RESET set", credits));
+
     // status bits clear on one
     reg_write_word(REG_STATUS, 32'hFFFF_FFF5);
     reg_expect(REG_STATUS, STATUS_SWEEP_DONE | STATUS_CORE_RESET, "STATUS after writing 1 to other bits");
@@ -2296,6 +2473,8 @@ module ulu_tb;
       fail("bench: second request not injected");
 
     // enable is set by one and cleared only by a core reset
+    set_log(16, 32);
+    program_regions();
     reg_write_word(REG_CONTROL, 32'h0);
     reg_expect(REG_CONTROL, 0, "CONTROL after writing 0");
     if (credits != 0)
@@ -2311,8 +2490,6 @@ module ulu_tb;
     check_credit_burst(-1);
 
     // counters and sequence after traffic
-    set_log(16, 32);
-    program_regions();
     rd_latency_min = 4;
     rd_latency_max = 12;
     pc_latency_min = 6;

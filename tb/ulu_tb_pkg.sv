@@ -243,6 +243,7 @@ package ulu_tb_pkg;
     longint issue_cycle;
     longint issue_reg_cycle;
     longint ack_cycle;
+    longint ack_reg_cycle;
     realtime issue_time;
     realtime ack_time;
   endclass
