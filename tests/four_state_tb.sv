@@ -295,6 +295,7 @@ module four_state_tb;
       failed = 1'b1;
     end
     register_access(1'b0, 12'h008, '0, read_data);
+    register_access(1'b1, 12'h008, 32'h2, read_data);
     register_access(1'b1, 12'h020, 32'h1, read_data);
     register_access(1'b1, 12'h028, 32'h1, read_data);
     register_access(1'b1, 12'h02C, 32'h2, read_data);
