@@ -3,20 +3,24 @@ Leduc-ULU verification checks
 
 Leduc-ULU is signed off by the sign-off command, which runs the testbench, equivalence, timing and the layout checks. The checks below judge the timing ECO's layout (``build/flow/eco``), which is the block as handed off. Four short scripts of the project cover what that command does not measure. Each runs from the project root through a make target in ``scripts/checks.mk``, prints one line per item and a last line of ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing input file, a report that cannot be read, a line that cannot be parsed and a run that exceeds ``CHECK_TIMEOUT`` (1800 s) all count as failures. Work files go to ``build/checks``.
 
-========================  ==============================  =====================================================
-Target                    Script                          Input
-========================  ==============================  =====================================================
-``check-vt-mix``          ``scripts/vt_mix.tcl``          final DEF (``VT_MIX_DEF``) or database, kit LEFs
-``check-clock-tree``      ``scripts/clock_tree.tcl``      final netlist, SPEF and ``constraints/func.sdc``
-``check-four-state``      ``scripts/four_state_sim``      synthesized netlist (``FOUR_STATE_NETLIST``)
-``check-four-state-rtl``  ``scripts/four_state_sim``      RTL files of ``design.json``
-``check-scan-shift``      ``scripts/scan_shift_sim``      final netlist and the chain order file
-``check-flow``            ``scripts/check_flow.py``       flow reports and logs, final DEF, pending lists
-``checks``                all but the RTL run
-``check-selftest``        every script on a bad input     ``tests/cases`` and damaged copies in ``build/checks``
-``check-flow-selftest``   the flow check on bad inputs    ``tests/cases`` and edited copies in ``build/checks``
-``check-eco-selftest``    the ECO guard on a bad change   ``tests/eco_plant_resize.tcl``, frozen database
-========================  ==============================  =====================================================
+===========================  ==============================  =======================================================
+Target                       Script                          Input
+===========================  ==============================  =======================================================
+``check-vt-mix``             ``scripts/vt_mix.tcl``          final DEF (``VT_MIX_DEF``) or database, kit LEFs
+``check-clock-tree``         ``scripts/clock_tree.tcl``      final netlist, SPEF and ``constraints/func.sdc``
+``check-four-state``         ``scripts/four_state_sim``      synthesized netlist (``FOUR_STATE_NETLIST``)
+``check-four-state-rtl``     ``scripts/four_state_sim``      RTL files of ``design.json``
+``check-scan-shift``         ``scripts/scan_shift_sim``      final netlist and the chain order file
+``check-flow``               ``scripts/check_flow.py``       flow reports and logs, final DEF, pending lists
+``checks``                   all but the RTL run
+``check-selftest``           every script on a bad input     ``tests/cases`` and damaged copies in ``build/checks``
+``check-flow-selftest``      the flow check on bad inputs    ``tests/cases`` and edited copies in ``build/checks``
+``check-eco-selftest``       the ECO guard on a bad change   ``tests/eco_plant_resize.tcl``, routed database
+``check-layout-selftest``    the rule and floorplan checks   faults planted by ``tests/cases/layout_faults.py`` in
+                             on planted layout faults        copies of the ECO DEF
+``check-pins``               ``scripts/check_pins.py``       pin order, LEF, netlist and Liberty views, ECO DEF, RTL
+``check-pins-selftest``      the pin check on bad views      ``tests/cases/pins_moved_sop.txt``, edited LEF copies
+===========================  ==============================  =======================================================
 
 The simulator command is taken from ``SIM`` and its netlist options from ``SIM_NETLIST_FLAGS``. The timer is ``TIMER`` and the layout tool is ``OPENROAD``.
 
@@ -33,7 +37,7 @@ The script reads the netlist, SPEF and functional SDC in the timer with propagat
 Four-state simulation
 ---------------------
 
-``tests/four_state_tb.sv`` runs the block from an unknown state in four-state logic. Both resets are held for their minimum lengths (16 ``clk_core`` cycles and 4 ``clk_reg`` cycles) and released. The testbench then reads ``ID`` and ``STATUS``, makes region 1 persistent, sets ``CONTROL.ENABLE`` and sends a fence, a write to a region that is not persistent, a persistent write and a malformed request, answering reads and persist completions as a memory controller would. Assertions are held off until both resets have ended.
+``tests/four_state_tb.sv`` runs the block from an unknown state in four-state logic. Both resets are held for their minimum lengths (16 ``clk_core`` cycles and 4 ``clk_reg`` cycles) and released. The testbench then reads ``ID`` and ``STATUS``, clears ``STATUS.CORE_RESET``, makes region 1 persistent, sets ``CONTROL.ENABLE`` and sends a fence, a write to a region that is not persistent, a persistent write and a malformed request, answering reads and persist completions as a memory controller would. Assertions are held off until both resets have ended.
 
 Every ``clk_core`` cycle after release, at the falling edge, the control outputs must be known. The data outputs must be known in every cycle in which their valid is high. Write data is checked only on bytes whose strobe is set, because a header line carries unwritten lanes.
 
@@ -78,7 +82,11 @@ Item                       Source                  Fails on
 ``slack:setup``            ``6_finish.rpt``        negative ``wns``, ``tns`` or worst max slack, or a setup
                                                    violation count above 0
 ``slack:hold``             ``6_finish.rpt``        a negative min path slack or a hold violation count above 0
-``constrained:endpoints``  ``6_finish.rpt``        any ``check_setup`` warning, or no ``check_setup`` section
+``constrained:endpoints``  ``6_finish.rpt``,       a ``check_setup`` list that differs from the sign-off
+                           sign-off configuration  configuration: inputs without a delay other than the reset
+                                                   ports, unconstrained endpoints other than the allowed unread
+                                                   inputs and the resets' first synchronizer stages, any other
+                                                   warning, or no ``check_setup`` section
 ``placement:unplaced``     final DEF               a component that is not placed
 ``macros:legal``           final DEF, macro LEFs   a macro not placed, turned other than N or FN, outside the
                                                    die or overlapping another
@@ -89,7 +97,7 @@ Item                       Source                  Fails on
 
 The router leaves violations among cells, at supplies of pads, at fill and at blockages out of its count, and says so in one warning. These are real shapes on the die, so the check adds them to the count.
 
-The final report of the flow has no ``check_setup`` section, so ``constrained:endpoints`` fails until the finish stage prints one. The detail of that failure quotes the floorplan's ``check_setup``.
+The allowed unread inputs and the reset crossings are read from ``signoff/leduc_ulu.common.toml``, so the flow check and the sign-off state one list. Each reset's first synchronizer stage is found by following its port's net in the final DEF.
 
 Equivalence
 -----------
@@ -142,7 +150,32 @@ Router count raised             ``5_2_route.log`` with the last count set to 3  
 Supply not reported             ``6_report.log`` without the VSS line           ``grid:supply``, no report of VSS
 Final report missing            no ``6_finish.rpt``                             ``slack:setup``, not evaluated
 Final report garbled            ``wns max n/a``                                 ``slack:setup``, cannot read line 10
+Endpoint not stated             an extra unconstrained endpoint                 ``constrained:endpoints``, not stated:
+                                                                                ``fab_req_valid``
+Allowed name dropped            configuration copy without ``reg_addr[1]``      ``constrained:endpoints``, not stated:
+                                                                                ``reg_addr[1]``
 ==============================  ==============================================  ============================================
+
+``make check-layout-selftest`` plants one fault in a copy of the ECO DEF for each case, runs the rule or floorplan script on it, and passes only when the script fails on the case's own item with the planted object in its detail. Each copy is deleted once checked.
+
+==============================  ==============================================  ============================================
+Case                            Planted fault                                   Seen to fail with
+==============================  ==============================================  ============================================
+Signal on a reserved track      an M6 wire on a reserved track                  ``reserved``, the net and its track
+Supply on a reserved track      a ``VDD`` shape on a reserved M7 track          ``reserved``, ``VDD`` and its track
+Padding missing                 a listed cell's neighbour moved against it      ``padding``, the listed cell
+Clock trunk on M5               the trunk net with the most M6 and M7 wire,     ``clock_trunk``, the net at 0% on M6 and M7
+                                moved to M5
+Macro turned                    a log-buffer SRAM of a facing pair turned from  ``macros``, both macros without a partner
+                                FN to N
+Pin off its side                ``fab_req_valid`` moved to the east edge        ``pins``, the pin and its position
+Cell in the keep-out            a register-unit cell moved into the keep-out    ``keepout``, the cell
+Scan chain cut                  one SI pin left open                            ``scan``, the chain and the open pin
+==============================  ==============================================  ============================================
+
+Three of these passed before the scripts were mended: the scan check looked only at the chain ends and now walks every chain from ``scan_out`` back to its ``scan_in`` and compares the lengths with the chain file, the trunk rule now also fails a trunk net over 20 um with under 10% of its wire on M6 and M7, and the macro check now names each macro without a facing partner. The keep-out check looks at cells and pins, not at wires.
+
+``make check-pins-selftest`` runs the pin check on an edited pin-order file and two edited LEF copies, and passes only when each fails on its own item alone: ``fab_req_sop`` moved, ``clk_core`` on M4 in the LEF, and an obstruction over the first reserved M6 track.
 
 Until a final layout exists, both clock-tree cases stop at the missing netlist.
 
