@@ -42,7 +42,16 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/hooks/padding.tcl
 
 # clock tree
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to the sign-off's figure with a small margin, which also
+# covers what routing takes after the last repair. Where the placement
+# estimate flatters hold, the clock pins carry more hold uncertainty than the
+# constraints' 8 ps: the estimate read the worst SRAM input 33 ps kinder than
+# the extraction, of which the earlier macro clock taps take most, and the
+# fabric inputs 18 ps kinder.
+export HOLD_SLACK_MARGIN = 10
+export SRAM_HOLD_UNCERTAINTY = 28
+export PORT_HOLD_UNCERTAINTY = 28
+export PORT_ROUTE_HOLD_UNCERTAINTY = 18
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1

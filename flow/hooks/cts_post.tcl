@@ -1,4 +1,7 @@
 set block [ord::get_db_block]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+source $flow_dir/scan/reorder.tcl
 
 # The leaf nets below a clock net, through the tree builder's buffers only.
 proc tree_leaves {net} {
@@ -67,9 +70,114 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # The port budgets follow the tree, so the constraints are read again.
+# The placement estimate flatters hold where long wires meet a register: it
+# prices the wires into the SRAM inputs and from the input ports at up to
+# twice their extracted delay, and puts the clock of the registers at the
+# die edge early. Elsewhere it agrees with the extraction within a few ps.
+# The allowance is therefore held on the clock pins of the macros and of the
+# registers behind the input ports alone, in place of the constraints' own
+# hold uncertainty there, so that the margin elsewhere stays small.
+proc read_constraints {} {
+  read_sdc $::env(LEDUC_SDC)
+  estimate_parasitics -placement
+  set ::macro_sinks {}
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin
+    lappend ::macro_sinks {*}[get_pins -of_objects [get_cells [list $inst_name]] -filter "lib_pin_name == $pin"]
+  }
+  set ::port_sinks {}
+  foreach end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port]} {
+      lappend ::port_sinks {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    }
+  }
+  set ::port_sinks [lsort -unique $::port_sinks]
+  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $::macro_sinks
+  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $::port_sinks
+  puts "clock tree: hold uncertainty of $::env(SRAM_HOLD_UNCERTAINTY) ps on [llength $::macro_sinks] macro clock pins and $::env(PORT_HOLD_UNCERTAINTY) ps on [llength $::port_sinks] behind the input ports"
+}
 set ::clock_tree_built 1
-read_sdc $::env(LEDUC_SDC)
-estimate_parasitics -placement
+read_constraints
+
+# Hold buffers behind a port buffer let the setup repair remove the port
+# buffer itself, which leaves the port on logic. The port buffers are kept.
+foreach inst [$block getInsts] {
+  if {[regexp {^((input|output)\d+|scan_(in|out)_\d+_buffer|scan_en_buffer)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Each macro clock moves up its tree until its inputs meet hold by the
+# repair's margin, as far as their setup keeps the repair's margin, so that
+# the skew and not delay chains holds the inputs. The read paths gain what
+# the inputs give up.
+proc tap_arrival {net side} {
+  get_property [get_pins -of_objects [get_nets [list [$net getName]]] -filter "direction == output"] arrival_${side}_rise
+}
+set moved 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin
+  set inst [$block findInst $inst_name]
+  set buffer [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+  set prefix [expr {$pin eq "clk" ? "" : [string index $pin 0]}]
+  set hold inf
+  set setup inf
+  foreach sta_pin [get_pins -of_objects [get_cells [list $inst_name]] -filter "direction == input"] {
+    set name [get_property $sta_pin lib_pin_name]
+    if {$name in {clk rclk wclk} || ![string match $prefix* $name]} {
+      continue
+    }
+    set hold [expr {min($hold, [get_property $sta_pin slack_min])}]
+    set setup [expr {min($setup, [get_property $sta_pin slack_max])}]
+  }
+  set taps [list [[$buffer findITerm A] getNet]]
+  while 1 {
+    set driver [[lindex $taps end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match clkbuf* [[$upper_driver getInst] getName]]} {
+      break
+    }
+    lappend taps $upper
+  }
+  set early [tap_arrival [lindex $taps 0] min]
+  set late [tap_arrival [lindex $taps 0] max]
+  set chosen 0
+  for {set level 1} {$level < [llength $taps] && $hold < $::env(HOLD_SLACK_MARGIN)} {incr level} {
+    set tap [lindex $taps $level]
+    if {$setup - ($late - [tap_arrival $tap max]) < $::env(SETUP_SLACK_MARGIN)} {
+      break
+    }
+    set chosen $level
+    set gain [expr {$early - [tap_arrival $tap min]}]
+    if {$hold + $gain >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+  }
+  if {$chosen > 0} {
+    set tap [lindex $taps $chosen]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    incr moved
+  }
+  puts [format "clock tree: %s/%s hold %.1f setup %.1f ps, tap %d of %d levels up (%s)" \
+    $inst_name $pin $hold $setup $chosen [expr {[llength $taps] - 1}] [[lindex $taps $chosen] getName]]
+}
+puts "clock tree: $moved macro clock pins tapped earlier"
+repair_clock_nets
+detailed_placement
+read_constraints
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# The global routes price the SRAM input wires close to the extraction, but
+# the fabric inputs still lose about 10 ps after this stage, and without an
+# allowance the repair after global routing gave back the tree stage's work
+# there. The later stages get the constraints with that allowance alone.
+unset_clock_uncertainty -hold $::macro_sinks
+set_clock_uncertainty -hold $::env(PORT_ROUTE_HOLD_UNCERTAINTY) $::port_sinks
