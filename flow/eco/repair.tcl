@@ -24,6 +24,14 @@ foreach corner {SS FF} {
   }
 }
 read_db $::env(DB_IN)
+
+# The parasitics are read before the constraints and again after them, as the
+# sign-off reads them. Read only after the constraints, the worst setup at SS
+# came out 10 ps kinder than the sign-off's on the same layout, and 2 ps
+# kinder when read in this order.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF_FILE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 foreach corner {SS FF} {
