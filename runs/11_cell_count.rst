@@ -163,10 +163,12 @@ On run 37 the flow-result check, the floorplan check (``scan: 16 chains, 0
 unconnected``), the scan shift simulation (all 16 chains) and the
 equivalence proof (``make equiv``, exit 0 after 19 s) passed.
 
-The ECO's timer reads the fabric inputs 7 to 9 ps worse than the sign-off,
-because it reads the constraints before the parasitics, so the mean clock
-arrival behind the port budgets is taken without wires. The ECO guard fails
-only on a hold that grew worse, so it passed in runs 30 to 35.
+The ECO's timer read the constraints before the parasitics, so the mean
+clock arrival behind the port budgets was taken without wires, and its worst
+setup at SS on run 37 read +24.4 ps against the sign-off's +12.0. It now reads
+the parasitics before and after the constraints, as the sign-off does, and
+reads +14.3 ps on the same layout. The ECO guard fails only on a hold that
+grew worse, so it passed in runs 30 to 35.
 
 The block still holds 98,043 cells against the planned 80,000. The
 synthesized logic alone is 75,904, the repair buffers and rebuilt logic
