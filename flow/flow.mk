@@ -160,3 +160,10 @@ picture: eco
 	  $${PYTHON_EXE:-python3} flow/export/picture.py
 
 .PHONY: picture
+
+# placed cells of the ECO layout by the step that made them
+cells-by-origin: eco
+	DEF_FILE=$(abspath $(ECO)/$(TOP).def) BREAKDOWN_FILE=$(abspath $(ECO)/cells_by_origin.txt) \
+	  openroad -exit -no_init flow/export/breakdown.tcl
+
+.PHONY: cells-by-origin
