@@ -4,3 +4,9 @@
 # ECO's timer agreed within 0.1 ps on the same parasitics; the margin covers
 # the small changes of slew and load that a swap brings to its neighbours.
 ECO_SETUP_MARGIN = 10
+
+# Hold paths under this margin (ps) get a slower threshold on one cell of
+# their data path, chosen among cells with at least the guard (ps) of setup
+# slack at SS, a swap adding at most a few ps there.
+ECO_HOLD_MARGIN = 3
+ECO_HOLD_SETUP_GUARD = 30

@@ -2,18 +2,21 @@
 #
 # A swap keeps the cell's footprint and its pins, so the routed wires stay as
 # they are and only the GDS is written again. The script times the layout at
-# the slow corner (setup) and the fast corner (hold) on the sign-off's
-# extraction, swaps cells on the paths under the margin, and stops with an
-# error if any change is more than a swap of threshold voltage, if setup is
-# still under zero, or if hold got worse than before and is under zero.
+# the slow, typical and fast corners on the sign-off's extraction, swaps cells
+# to a faster threshold on the setup paths under the setup margin and to a
+# slower one on the hold paths under the hold margin, and stops with an error
+# if any change is more than a swap of threshold voltage, or if setup or hold
+# is still under zero.
 #
 # Environment: FLOW_HOME, DB_IN, DB_OUT, SPEF_FILE, ECO_SDC, DONT_USE,
-# ECO_SETUP_MARGIN (ps), REPORT_FILE, and NETLIST_OUT for the netlist without
-# physical-only cells (optional)
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_HOLD_SETUP_GUARD (ps),
+# REPORT_FILE, and NETLIST_OUT for the netlist without physical-only cells
+# (optional)
 set kit $::env(FLOW_HOME)/platforms/asap7
 
-define_corners SS FF
-foreach corner {SS FF} {
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
@@ -29,12 +32,12 @@ read_db $::env(DB_IN)
 # sign-off reads them. Read only after the constraints, the worst setup at SS
 # came out 10 ps kinder than the sign-off's on the same layout, and 2 ps
 # kinder when read in this order.
-foreach corner {SS FF} {
+foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-foreach corner {SS FF} {
+foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
 set_dont_use $::env(DONT_USE)
@@ -61,6 +64,62 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
+
+# Hold paths under the margin get a slower threshold on one cell of their data
+# path in each round, the launching flop included: the cell with the most
+# setup slack at its output, if that slack is above the guard, so that setup
+# keeps its margin. Hold repair by buffers would need new wires, which this
+# stage does not make.
+proc slower_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_R
+  }
+  return ""
+}
+set hold_swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set best ""
+    set best_slack $::env(ECO_HOLD_SETUP_GUARD)
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[regexp {^(DHL|DLL|ICG|fake)} $master]} {
+        break
+      }
+      set slower [slower_master $master]
+      if {$slower ne "" && ![string match clkbuf* [get_full_name $inst]]} {
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack > $best_slack} {
+          set best $inst
+          set best_slack $setup_slack
+          set best_master $slower
+        }
+      }
+      # the launching flop is the last cell of the data path
+      if {[regexp {^(SDF|DFF)} $master]} {
+        break
+      }
+    }
+    if {$best ne "" && [get_property $best ref_name] ne $best_master} {
+      replace_cell $best $best_master
+      incr hold_swaps
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts $report "hold swaps $hold_swaps in $round rounds"
 
 # every change must be a swap of threshold voltage on the same cell
 set swaps 0
@@ -112,8 +171,8 @@ if {$setup_after < 0} {
   puts "Error: setup slack is still [format %.2f $setup_after] ps after the ECO"
   exit 1
 }
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  puts "Error: hold slack fell from [format %.2f $hold_before] to [format %.2f $hold_after] ps"
+if {$hold_after < 0} {
+  puts "Error: hold slack is [format %.2f $hold_after] ps after the ECO"
   exit 1
 }
 write_db $::env(DB_OUT)
