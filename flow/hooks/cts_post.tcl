@@ -85,8 +85,17 @@ proc read_constraints {} {
     lassign $entry inst_name pin
     lappend ::macro_sinks {*}[get_pins -of_objects [get_cells [list $inst_name]] -filter "lib_pin_name == $pin"]
   }
+  # the scan ports feed only the heads of the chains, which the allowance
+  # would give hold chains that the shift paths then carry in the functional
+  # mode too
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
   set ::port_sinks {}
-  foreach end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$end pin]
     if {![$pin is_top_level_port]} {
       lappend ::port_sinks {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
