@@ -10,3 +10,8 @@ ECO_SETUP_MARGIN = 10
 # slack at SS, a swap adding at most a few ps there.
 ECO_HOLD_MARGIN = 3
 ECO_HOLD_SETUP_GUARD = 30
+
+# Port registers whose clock arrival at SS lies more than this (ps) off the
+# mean of all port registers get a threshold swap on their nearest clock
+# buffer. The sign-off's limit is 5% of the period, 35.7 ps.
+ECO_PORT_SKEW_TARGET = 30

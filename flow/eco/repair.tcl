@@ -2,16 +2,17 @@
 #
 # A swap keeps the cell's footprint and its pins, so the routed wires stay as
 # they are and only the GDS is written again. The script times the layout at
-# the slow, typical and fast corners on the sign-off's extraction, swaps cells
-# to a faster threshold on the setup paths under the setup margin and to a
-# slower one on the hold paths under the hold margin, and stops with an error
-# if any change is more than a swap of threshold voltage, or if setup or hold
-# is still under zero.
+# the slow, typical and fast corners on the sign-off's extraction. It swaps
+# the clock buffers of port registers whose clock is far off the port
+# registers' mean, cells on the setup paths under the setup margin to a
+# faster threshold and cells on the hold paths under the hold margin to a
+# slower one. It stops with an error if any change is more than a swap of
+# threshold voltage, or if setup or hold is still under zero.
 #
 # Environment: FLOW_HOME, DB_IN, DB_OUT, SPEF_FILE, ECO_SDC, DONT_USE,
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_HOLD_SETUP_GUARD (ps),
-# REPORT_FILE, and NETLIST_OUT for the netlist without physical-only cells
-# (optional)
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_SETUP_GUARD and
+# ECO_PORT_SKEW_TARGET (ps), REPORT_FILE, and NETLIST_OUT for the netlist
+# without physical-only cells (optional)
 set kit $::env(FLOW_HOME)/platforms/asap7
 
 set corners {SS TT FF}
@@ -62,14 +63,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
-
-# Hold paths under the margin get a slower threshold on one cell of their data
-# path in each round, the launching flop included: the cell with the most
-# setup slack at its output, if that slack is above the guard, so that setup
-# keeps its margin. Hold repair by buffers would need new wires, which this
-# stage does not make.
+# Port registers whose clock arrives more than the target off the mean of
+# all port registers get a faster threshold, or a slower one when early, on
+# the clock buffer nearest to them that has one left, one buffer per register
+# in each round. The port registers are the clk_core flops fed from a data
+# input or feeding a data output, as the port budgets count from their mean
+# clock arrival at SS.
+proc faster_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_SL
+  }
+  return ""
+}
 proc slower_master {name} {
   if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> cell]} {
     return ${cell}_ASAP7_75t_L
@@ -79,6 +87,104 @@ proc slower_master {name} {
   }
   return ""
 }
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+  if {[get_full_name [get_property $clock_pin clocks]] eq "clk_core"} {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc port_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# the clock buffers from a register's clock pin up to the root, nearest first
+proc clock_buffers {pin} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      lappend buffers [$inst getName]
+    } elseif {![string match ICG* $master]} {
+      break
+    }
+    set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set net [$input getNet]
+  }
+  return $buffers
+}
+set clock_pins [dict values $port_clock_pins]
+set skew_swaps 0
+set mean [port_mean $clock_pins]
+puts $report [format "port registers %d, mean clock arrival %.2f ps" [llength $clock_pins] $mean]
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  foreach pin $clock_pins {
+    set offset [expr {[clock_arrival $pin] - $mean}]
+    if {abs($offset) <= $::env(ECO_PORT_SKEW_TARGET)} {
+      continue
+    }
+    foreach name [clock_buffers $pin] {
+      set inst [get_cells [list $name]]
+      set master [get_property $inst ref_name]
+      set other [expr {$offset > 0 ? [faster_master $master] : [slower_master $master]}]
+      if {$other ne ""} {
+        replace_cell $inst $other
+        puts $report [format "port skew %s %+.2f ps: clock buffer %s %s -> %s" [get_full_name $pin] $offset $name $master $other]
+        incr skew_swaps
+        incr changed
+        break
+      }
+    }
+  }
+  set mean [port_mean $clock_pins]
+  if {!$changed} {
+    break
+  }
+}
+set worst_offset 0.0
+foreach pin $clock_pins {
+  set worst_offset [expr {max($worst_offset, abs([clock_arrival $pin] - $mean))}]
+}
+puts $report [format "port skew swaps %d, mean %.2f ps, worst offset %.2f ps" $skew_swaps $mean $worst_offset]
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
+
+# Hold paths under the margin get a slower threshold on one cell of their data
+# path in each round, the launching flop included: the cell with the most
+# setup slack at its output, if that slack is above the guard, so that setup
+# keeps its margin. Hold repair by buffers would need new wires, which this
+# stage does not make.
 set hold_swaps 0
 for {set round 0} {$round < 20} {incr round} {
   set changed 0
