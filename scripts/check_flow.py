@@ -116,42 +116,33 @@ def check_drc(reports, logs):
     return listed == 0 and counted == 0 and uncounted == 0, detail
 
 
-# setup and hold
-def check_setup_slack(sections, path):
-    values = {}
-    for title, prefix in (("finish report_wns", "wns max"), ("finish report_tns", "tns max"),
-                          ("finish report_worst_slack", "worst slack max")):
-        if title not in sections:
-            raise Unreadable(f"6_finish.rpt has no section {title!r}")
-        for start, body in sections[title]:
-            for offset, line in enumerate(body):
-                if line.startswith(prefix):
-                    values[prefix] = number_after(line, prefix, path, start + offset + 1)
-        if prefix not in values:
-            raise Unreadable(f"6_finish.rpt has no {prefix!r} line")
-    count = violation_count(sections, "finish setup_violation_count", "setup violation count", path)
-    passed = all(value >= 0 for value in values.values()) and count == 0
-    detail = ", ".join(f"{name} {value:g}" for name, value in values.items()) + f", {count} violating endpoints"
-    return passed, detail
+# setup and hold, from the report of the ECO, the flow's last closure stage,
+# which times the layout that is handed off on the sign-off's extraction
+ECO_LINE = re.compile(r"^after\s+setup_wns_ps (" + NUMBER + r") setup_tns_ps (" + NUMBER + r") hold_wns_ps (" + NUMBER + r")\s*$")
 
 
-def check_hold_slack(sections, path):
-    slacks = []
-    for title in ("finish report_worst_slack", "finish report_checks -path_delay min"):
-        for start, body in sections.get(title, []):
-            for offset, line in enumerate(body):
-                if line.startswith("worst slack min"):
-                    slacks.append(number_after(line, "worst slack min", path, start + offset + 1))
-                elif re.match(r"\s+" + NUMBER + r"\s+slack \(", line):
-                    match = re.match(r"\s+(" + NUMBER + r")\s+slack \((MET|VIOLATED)\)\s*$", line)
-                    if match is None:
-                        raise Unreadable(f"cannot read line {start + offset + 1} of 6_finish.rpt: {line.strip()!r}")
-                    slacks.append(float(match.group(1)))
-    if not slacks:
-        raise Unreadable("6_finish.rpt has neither 'worst slack min' nor a min path")
-    count = violation_count(sections, "finish hold_violation_count", "hold violation count", path)
-    worst = min(slacks)
-    return worst >= 0 and count == 0, f"worst hold slack {worst:g}, {count} violating endpoints"
+def read_eco(path):
+    lines = read_lines(path)
+    found = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("after"):
+            match = ECO_LINE.match(line)
+            if match is None:
+                raise Unreadable(f"cannot read line {number} of {os.path.basename(path)}: {line.strip()!r}")
+            found = tuple(float(value) for value in match.groups())
+    if found is None:
+        raise Unreadable(f"{os.path.basename(path)} has no 'after' line")
+    return found
+
+
+def check_setup_slack(path):
+    wns, tns, _ = read_eco(path)
+    return wns >= 0 and tns >= 0, f"worst setup slack {wns:g} ps, total negative slack {tns:g} ps after the ECO"
+
+
+def check_hold_slack(path):
+    _, _, hold = read_eco(path)
+    return hold >= 0, f"worst hold slack {hold:g} ps after the ECO"
 
 
 def violation_count(sections, title, prefix, path):
@@ -439,6 +430,7 @@ def main():
     parser.add_argument("--reports", help="default: FLOW/reports/asap7/leduc_ulu/base")
     parser.add_argument("--logs", help="default: FLOW/logs/asap7/leduc_ulu/base")
     parser.add_argument("--def", dest="def_file", help="default: FLOW/db/6_final.def")
+    parser.add_argument("--eco-report", help="default: FLOW/eco/report.txt")
     parser.add_argument("--pending", action="append", help="default: signoff/pending")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--allowed", default="signoff/leduc_ulu.common.toml",
@@ -449,6 +441,7 @@ def main():
     reports = arguments.reports or os.path.join(arguments.flow, "reports", base)
     logs = arguments.logs or os.path.join(arguments.flow, "logs", base)
     def_file = arguments.def_file or os.path.join(arguments.flow, "db", "6_final.def")
+    eco_report = arguments.eco_report or os.path.join(arguments.flow, "eco", "report.txt")
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
     results = []
@@ -489,8 +482,8 @@ def main():
         components, nets, def_error = {}, None, error
 
     run("routing", "drc", check_drc, reports, logs)
-    run("slack", "setup", finish, check_setup_slack, sections, finish_path)
-    run("slack", "hold", finish, check_hold_slack, sections, finish_path)
+    run("slack", "setup", check_setup_slack, eco_report)
+    run("slack", "hold", check_hold_slack, eco_report)
     run("constrained", "endpoints", finish, check_constrained, sections, finish_lines, logs, finish_path,
         arguments.allowed, nets, components)
 

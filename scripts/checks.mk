@@ -129,10 +129,12 @@ check-flow-selftest:
 	sed '/All shapes on net VSS are connected/d' $(FLOW_LOGS)/6_report.log > $(FLOW_SELFTEST)/supply_log/6_report.log; \
 	$(call expect_flow_fail,supply_unreported,grid:supply,--logs $(FLOW_SELFTEST)/supply_log,no report of VSS); \
 	cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_SELFTEST)/missing/; \
-	$(call expect_flow_fail,finish_missing,slack:setup,--reports $(FLOW_SELFTEST)/missing,not evaluated); \
-	mkdir -p $(FLOW_SELFTEST)/garbled && cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_SELFTEST)/garbled/; \
-	sed 's/^wns max .*/wns max n\/a/' $(FLOW_REPORTS)/6_finish.rpt > $(FLOW_SELFTEST)/garbled/6_finish.rpt; \
-	$(call expect_flow_fail,finish_garbled,slack:setup,--reports $(FLOW_SELFTEST)/garbled,cannot read line); \
+	$(call expect_flow_fail,finish_missing,constrained:endpoints,--reports $(FLOW_SELFTEST)/missing,not evaluated); \
+	$(call expect_flow_fail,eco_missing,slack:setup,--eco-report $(FLOW_SELFTEST)/missing/report.txt,not evaluated); \
+	sed 's/^after .*/after   setup_wns_ps n\/a/' $(BUILD)/flow/eco/report.txt > $(FLOW_SELFTEST)/eco_garbled.txt; \
+	$(call expect_flow_fail,eco_garbled,slack:setup,--eco-report $(FLOW_SELFTEST)/eco_garbled.txt,cannot read line); \
+	sed 's/^after .*hold_wns_ps .*/after   setup_wns_ps 1.00 setup_tns_ps 0.00 hold_wns_ps -0.50/' $(BUILD)/flow/eco/report.txt > $(FLOW_SELFTEST)/eco_hold.txt; \
+	$(call expect_flow_fail,eco_hold,slack:hold,--eco-report $(FLOW_SELFTEST)/eco_hold.txt,worst hold slack -0.5 ps); \
 	mkdir -p $(FLOW_SELFTEST)/endpoint && cp $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_SELFTEST)/endpoint/; \
 	awk '/^Warning: There are [0-9]+ unconstrained endpoints/ { print "Warning: There are " $$4 + 1 " unconstrained endpoints."; \
 	  print "  fab_req_valid"; next } { print }' $(FLOW_REPORTS)/6_finish.rpt > $(FLOW_SELFTEST)/endpoint/6_finish.rpt; \
