@@ -196,20 +196,23 @@ The region epoch table powers up unknown. A core reset starts a 256-cycle sweep 
 Protocol models
 ---------------
 
-Two Murphi models in ``model/`` check the protocol at the smallest size at which requests collide. ``make model`` translates both with Rumur, compiles them and runs them, and fails when either reports an error, a failed invariant or liveness property, or a deadlock.
+Three Murphi models in ``model/`` check the protocol at the smallest size at which requests collide. ``make model`` translates each with Rumur, compiles it and runs it, and fails when any of them reports an error, a failed invariant or liveness property, or a deadlock.
 
 The message model (``ulu_messages.m``) has two lines of one region, two tracker entries, one fence slot, two credits, a header ring of two lines of two lanes and four log slots. The fabric sends writes and fences against its credits. The block loads the head, compares it with the chain tail, takes waiting or active entries, issues the old-line read, writes the old-data line, fills and closes header lines, releases the new line, frees and wakes entries, and snapshots and acknowledges fences. The memory controller returns reads and persist completions in any order. Software may leave ``LOG_RECLAIM`` where it is or advance it past records whose new line has persisted, and each write is classified as persistent or not. A completion or read return that the receiving entry or header line does not expect is an error. The model checks that every in-flight write owns one entry, that only one entry per line is active, that a waiting write has a valid predecessor on its line, that the logged old data is the new data of the previous performed write to the line, that a new line reaches the media only after its old-data line and header lane, that new lines of one line reach the media in arrival order, that a record is never overwritten while ``LOG_RECLAIM`` keeps it, that a fence is acknowledged only after every earlier write of its region has persisted and in arrival order, and that every request drains.
 
 The pipeline model (``ulu_pipeline.m``) steps one ``clk_core`` cycle per rule, with an arrival, a persist-completion free, a register table write and ``alloc_ready`` as the inputs of each cycle. It holds two regions with one line each, two entries, two credits and one fence slot. The table port takes, in this order, a fence write-back, the reset sweep, a register access and a lookup read. A lookup read is classified in the next cycle with forwarding from both write-back stages, and a fence writes back three cycles after its read. The head register compares in its first cycle, registers the hold and the tail, and leaves at the earliest in the next cycle. A wake has the allocation slot before the head, and at most one allocation is made every two cycles. A fence snapshot is registered when the fence leaves the head and enters the slot one cycle later. The model checks that each write is stamped and each fence closes the epoch of its region in arrival order, that the table holds that epoch whenever no fence is in flight on the region, that no waiting write is left behind a freed entry, that a fence slot holds exactly the earlier entries still in flight, and that every request drains.
+
+The sequence model (``ulu_sequence.m``) steps one ``clk_core`` cycle per rule and holds the media side's record sequence number with the resources that a number needs: four log slots, two header lines of two lanes, a flush pointer and a record queue of four places. Its inputs in each cycle are an allocation attempt, a freed log slot, a persisted header line, a flush, a record-queue pop and the idle timer. The ready pipeline samples the current number's slot group, header lines and window, judges the sampled number and the two after it, and marks the number ready after counting the takes since the sample, as the ring does (see Unit details). The model checks that a take never finds its log slot busy, that lane 0 never finds its header line busy or beyond the window, that the record queue is never reserved beyond its size, that the log-full flag read at an allocation is exactly the test of the current number, and that a write can always be allocated or rejected.
 
 =====================  ==========  ===========  ========
 Model                  States      Rules fired  Run time
 =====================  ==========  ===========  ========
 ``ulu_messages``       6,422,510   22,556,095   100 s
 ``ulu_pipeline``       112,977     1,625,014    9 s
+``ulu_sequence``       39,785      2,402,716    15 s
 =====================  ==========  ===========  ========
 
-The run times are for two threads. Both models check liveness (a drained state is reachable from every state) in place of deadlock detection where the environment can always move.
+The run times are for two threads. The models check liveness (a drained or ready state is reachable from every state) in place of deadlock detection where the environment can always move.
 
 The models leave out the following:
 
@@ -218,7 +221,7 @@ The models leave out the following:
 * Epochs are counted modulo 3 in the pipeline model and are not carried by the message model.
 * The pipeline model's media side is reduced to frees that can come in any cycle after an entry becomes active.
 
-Each model was run once with a bug put in to see it fail. With the release waiting only for the old-data line, the message model fails after 8 steps with a new line written before its header lane persisted. Without forwarding from the second write-back stage, the pipeline model fails when a fence on region 0 is followed two cycles later by a write to region 0, which is stamped with the closed epoch.
+Each model was run once with a bug put in to see it fail. With the release waiting only for the old-data line, the message model fails after 8 steps with a new line written before its header lane persisted. Without forwarding from the second write-back stage, the pipeline model fails when a fence on region 0 is followed two cycles later by a write to region 0, which is stamped with the closed epoch. With only the last take counted, the sequence model fails after 24 cycles with a log-full flag one number behind the current number.
 
 The models' writer had to decide the following points, which the rest of this specification does not fix:
 
@@ -240,7 +243,7 @@ Tracker block. At about 40 um2 per entry, 96 entries need 3,840 um2, placed as 6
 
 Match path. At SS the period of 714 ps less 21 ps of uncertainty is 693 ps, and 5% OCV takes 35 ps. The LVT flop's clock-to-output at SS is 67 to 84 ps at 20 ps clock slew and light loads, and its setup about 11 ps, which leaves 560 to 580 ps. About 390 ps of logic (ten levels and a two-level fanout tree) leaves 170 to 190 ps for wire. The placed timing of the match path is the check.
 
-Media latency. An entry lives for read + 2 x persist + the block's own share. One write every 7 cycles with ``TRACKER_DEPTH`` entries needs this within 7 x ``TRACKER_DEPTH`` cycles, which is 224 cycles at 32 entries. The block's own share is 45 cycles, so the media must keep read + 2 x persist within 7 x ``TRACKER_DEPTH`` - 45 cycles, for example a 60-cycle read and 59-cycle persists at 32 entries. The share was measured on the workload run as 43 cycles on average, of which about 10 are the wait of a record for the other three lanes of its header line at one write every 7 cycles, 8 the old line's path to the write port, 17 the release to the new line's write, and the rest the read issue and the persist decode. Writing header lines with fewer lanes to shorten the wait would add a full line burst on the media for each, which the channel's bandwidth does not allow (see Bandwidth).
+Media latency. An entry lives for read + 2 x persist + the block's own share. One write every 7 cycles with ``TRACKER_DEPTH`` entries needs this within 7 x ``TRACKER_DEPTH`` cycles, which is 224 cycles at 32 entries. The block's own share is 45 cycles, so the media must keep read + 2 x persist within 7 x ``TRACKER_DEPTH`` - 45 cycles, for example a 60-cycle read and 59-cycle persists at 32 entries. The share was measured on the workload run, over 16 x ``TRACKER_DEPTH`` logged writes after a warm-up of 4 x ``TRACKER_DEPTH``, as 41 cycles on average. It counts the time from a free to the next allocation of the entry, 3 cycles, because the entry is of no use in that time. Of the rest, about 5 are the wait of a record for the other lanes of its header line, 8 the header line's path to the write port and the media, 6 the persist decode and release of the four records of a header line, 9 the release to the new line's write, and the rest the read issue, the record build and the free. Writing header lines with fewer lanes to shorten the wait would add a full line burst on the media for each, which the channel's bandwidth does not allow (see Bandwidth).
 
 Bandwidth. Each logged write moves 208 bytes on the media: a 64-byte read, a 64-byte old-data line, a quarter of a 64-byte header line and a 64-byte new line. One write every 7 cycles at 1.4 GHz is 200 million writes per second, or 41.6 GB/s of the 44.8 GB/s of a DDR5-5600 channel. The write port carries 2 + 0.5 + 2 = 4.5 beats in 7 cycles. A header line written with one lane costs 2 beats instead of 0.5.
 
@@ -257,7 +260,7 @@ Tracker. A waiting write's epoch, data slot and persistent bit are parked in 32 
 
 Epoch. Each fence slot keeps a tail bit and a predecessor slot for its region, and a slot whose predecessor has not completed is blocked. The predecessor's grant unblocks it one cycle later. Slots are served round-robin by a parallel-prefix pick, and fences and errors alternate when both wait. The error queue is four deep. The completion register is loaded only when empty, so completions leave at most every second cycle, which matches the head rate. A free reaches ``fab_cpl_valid`` four cycles later when nothing else waits: wait vector, empty flag, grant, port register. A fence with an empty snapshot takes a slot and the same path, so that it stays ordered behind earlier fences of its region.
 
-Media side. The payload word holds the epoch (bits 31:0), sequence bits 19:0 (51:32), the write-data slot (60:52) and the persistent bit (61). The log buffer's bank is the slot's bits 1:0 and its row bits 9:2. The write-data buffer's bank is the slot's bit 0 and its row bits 8:1, and bytes 0 to 31 are lanes 0 and 1. An old-data line is queued at its first beat, and its second beat waits until the last read beat has been written. A header lane counts as filled one cycle after its record's last beat, which keeps a header read behind its lane's write. Header lines are queued in ring order, and a lane opens only while fewer than 48 lines lie between the flush pointer and the open line, so lane state is kept for 64 lines. A header line stays busy until its persist completion, so a header tag is never in flight twice. A log slot is busy until its old-data line has been read out, and a write-data slot is returned once its new line has been read out. Each record reserves a record-queue slot, and one more for its header line when it takes lane 0. The flush-order queues are bypassed when empty. The write port alternates between the two queues, a writer wins every SRAM conflict and the read is retried, and the base addresses of the log areas are added on the way to the port. The CRC is computed as a constant term, a header term and one 256-input XOR tree used for both beats, with the first beat's term moved on by 256 bits, over three stages.
+Media side. The payload word holds the epoch (bits 31:0), sequence bits 19:0 (51:32), the write-data slot (60:52) and the persistent bit (61). The log buffer's bank is the slot's bits 1:0 and its row bits 9:2. The write-data buffer's bank is the slot's bit 0 and its row bits 8:1, and bytes 0 to 31 are lanes 0 and 1. An old-data line is queued at its first beat, and its second beat waits until the last read beat has been written. A header lane counts as filled one cycle after its record's last beat, which keeps a header read behind its lane's write. Header lines are queued in ring order, and a lane opens only while fewer than 48 lines lie between the flush pointer and the open line, so lane state is kept for 64 lines. A header line stays busy until its persist completion, so a header tag is never in flight twice. A log slot is busy until its old-data line has been read out, and a write-data slot is returned once its new line has been read out. Each record reserves a record-queue slot, and one more for its header line when it takes lane 0. The flush-order queues are bypassed when empty. The ring's ready pipeline samples the slot group, header lines and window of the current number, judges that number and the two after it one cycle later, and marks the next number ready after counting the takes since the sample, so persistent writes can take numbers every second cycle. A number beyond the sampled groups is judged not ready and is sampled again. A close by the idle timer rounds the number up, and the pipeline is refilled before the next take. The log-full flag is judged the same way in every cycle, so it is exact for the number that an allocation takes. The write port alternates between the two queues, a writer wins every SRAM conflict and the read is retried, and the base addresses of the log areas are added on the way to the port. The CRC is computed as a constant term, a header term and one 256-input XOR tree used for both beats, with the first beat's term moved on by 256 bits, over three stages.
 
 Resets. Each unit takes its own registered copy of the synchronized core reset, one cycle later, to keep the reset tree small. The port flops (``fab_req_credit``, ``fab_cpl_valid``, ``mc_wr_valid``), the media side of the tracker and the core half of the register crossing stay on the synchronizer's output, so the ports go quiet within three edges of ``rst_core_n`` falling. In ``test_mode`` the copies are bypassed. The write port's 344 data, address, strobe and tag flops are behind ten clock gates whose enable is the beat load, so ``mc_wr_ready`` drives only the gates and the valid flop.
 

@@ -28,8 +28,10 @@ module ulu_buffers_ring (
   logic [31:0]   seq;
   logic [31:0]   seq_plus_one;
   logic [31:0]   seq_rounded;
-  logic          seq_change;
   logic [1:0]    settle;
+  logic          take_last;
+  logic          take_before;
+  logic [1:0]    takes_since;
 
   logic [1023:0] slot_busy;
   logic [255:0]  line_busy;
@@ -46,17 +48,22 @@ module ulu_buffers_ring (
   logic [6:0]    record_reserved;
   logic [19:0]   size_mask;
 
-  // ready pipeline
+  // ready pipeline, for the sampled number and the two after it
   logic [31:0]   slot_group;
   logic [15:0]   line_group;
+  logic [5:0]    group_base;
   logic [16:0]   diff_low;
+  logic [15:0]   diff_high;
   logic [7:0]    window;
-  logic          slot_free;
-  logic          line_free;
+  logic [6:0]    number [3];
+  logic [5:0]    slot_offset [3];
+  logic [2:0]    number_free;
+  logic [2:0]    number_ok;
+  logic          ready_now;
   logic [31:0]   diff;
   logic [31:0]   reclaim_limit;
-  logic          window_ok;
-  logic          full;
+  logic [2:0]    full;
+  logic          reserved_ok;
 
   // flush check
   logic          check_valid;
@@ -72,25 +79,33 @@ module ulu_buffers_ring (
   end
 
   // sequence number
-  assign close_now  = close_pending && !seq_take;
-  assign seq_change = seq_take || close_now;
-  assign seq_next   = seq;
+  assign close_now = close_pending && !seq_take;
+  assign seq_next  = seq;
 
+  // A take moves the number on by one, which the ready pipeline follows by
+  // counting takes. A close rounds it up, so the pipeline is refilled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq    <= '0;
-      settle <= 2'd2;
+      seq         <= '0;
+      settle      <= 2'd2;
+      take_last   <= 1'b0;
+      take_before <= 1'b0;
     end else begin
       if (seq_take)
         seq <= seq_plus_one;
       else if (close_now)
         seq <= seq_rounded;
-      if (seq_change)
+      if (close_now)
         settle <= 2'd2;
       else if (settle != 2'd0)
         settle <= settle - 2'd1;
+      take_last   <= seq_take;
+      take_before <= take_last;
     end
   end
+
+  // takes since the number that the pipeline sampled, at most one every two cycles
+  assign takes_since = 2'(take_before) + 2'(take_last) + 2'(seq_take);
 
   always_ff @(posedge clk) begin
     seq_plus_one <= seq + 32'd1;
@@ -164,32 +179,61 @@ module ulu_buffers_ring (
   always_ff @(posedge clk) begin
     slot_group <= slot_busy[{seq[9:5], 5'd0} +: 32];
     line_group <= line_busy[{seq[9:6], 4'd0} +: 16];
+    group_base <= seq[5:0];
     diff_low   <= {1'b0, seq[15:0]} - {1'b0, reclaim_limit[15:0]};
+    diff_high  <= seq[31:16] - reclaim_limit[31:16];
     window     <= seq[9:2] - flush_ptr[9:2];
   end
 
-  // ready: stage 2
+  // ready: stage 2. A number past the end of the sampled groups counts as
+  // not ready, and the pipeline samples it two cycles later.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      number[k]      = {1'b0, group_base} + 7'(k);
+      slot_offset[k] = {1'b0, group_base[4:0]} + 6'(k);
+      number_free[k] = !slot_offset[k][5] && !slot_group[slot_offset[k][4:0]]
+                       && ((number[k][1:0] != 2'd0)
+                           || (!number[k][6] && !line_group[number[k][5:2]]
+                               && (window < ((number[k][5:2] == group_base[5:2]) ? 8'd48 : 8'd47))));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    slot_free <= !slot_group[seq[4:0]];
-    line_free <= (seq[1:0] != 2'd0) || !line_group[seq[5:2]];
-    diff      <= {seq[31:16] - reclaim_limit[31:16] - 16'(diff_low[16]), diff_low[15:0]};
-    window_ok <= (seq[1:0] != 2'd0) || (window < 8'd48);
+    number_ok <= number_free;
+    diff      <= {diff_high - 16'(diff_low[16]), diff_low[15:0]};
   end
 
   // full when seq - reclaim >= 2^size - 136, because up to 33 writes that
-  // passed the test take their numbers later, four at most each
-  assign full = (diff[31:20] != 12'd0) || ((diff[19:0] & ~size_mask) != 20'd0);
+  // passed the test take their numbers later, four at most each. full[k]
+  // holds for the k-th number after the sampled one, size_mask bit 0 being set.
+  assign full[0] = (diff[31:20] != 12'd0) || ((diff[19:0] & ~size_mask) != 20'd0);
+  assign full[1] = full[0] || (diff[19:0] == size_mask);
+  assign full[2] = full[0] || ((diff[19:0] | 20'd1) == size_mask);
+
+  // a take in this cycle adds up to two reserved slots that are not counted yet
+  assign reserved_ok = record_reserved <= (seq_take ? 7'd60 : 7'd62);
+
+  always_comb begin
+    case (takes_since)
+      2'd0:    ready_now = number_ok[0];
+      2'd1:    ready_now = number_ok[1];
+      default: ready_now = number_ok[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_ready    <= 1'b0;
       seq_log_full <= 1'b0;
     end else begin
-      seq_ready <= (settle == 2'd0) && !seq_change && !idle_hit && !close_pending
-                   && slot_free && line_free && window_ok
-                   && (record_reserved <= 7'd62);
-      if (settle == 2'd0 && !seq_change)
-        seq_log_full <= full;
+      seq_ready <= (settle == 2'd0) && !close_now && !idle_hit && !close_pending && ready_now && reserved_ok;
+      if (settle == 2'd0 && !close_now) begin
+        case (takes_since)
+          2'd0:    seq_log_full <= full[0];
+          2'd1:    seq_log_full <= full[1];
+          default: seq_log_full <= full[2];
+        endcase
+      end
     end
   end
 
@@ -218,5 +262,11 @@ module ulu_buffers_ring (
     check_ready <= (flush_ptr[9:2] != seq[9:2])
                    && ((lane_taken[flush_ptr[7:2]] & ~(lane_filled[flush_ptr[7:2]] | fill_lanes)) == 4'd0);
   end
+
+  property p_take_spacing;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    seq_take |=> !seq_take;
+  endproperty
+  assert property (p_take_spacing);
 
 endmodule
