@@ -10,6 +10,7 @@ all: views
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/probe/probe.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/pins.mk
