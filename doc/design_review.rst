@@ -95,3 +95,27 @@ Each row is a case worked through the specification that failed, with the change
      - high
      - A write of 1 to ``ENABLE`` is ignored while ``STATUS.CORE_RESET`` is set. Software clears ``CORE_RESET``, programs the regions and then sets ``ENABLE``.
      - resets
+   * - After every take of a record sequence number the ring's ready signal stayed low for three cycles, so persistent writes were allocated at most every fifth cycle. The four frees that a header line's persist completion releases then waited 5.9 cycles on average for their next allocation, and the workload ran at 7.11 cycles per logged write against 7.0 (workload run, lifecycle probe).
+     - high
+     - The ready pipeline judges the sampled number and the two after it and counts the takes since its sample, so writes can be allocated every second cycle. The log-full flag is judged the same way.
+     - workload, sequence model
+   * - The specification did not say which wins when the idle timer expires in the cycle of a take. Taken first, a close would move the number past the three judged ones, and a take into a closed line would leave its lane out of the written header (architecture review of the ready pipeline).
+     - high
+     - None needed in the design: a take restarts the timer, so it cannot expire in that cycle, and ready falls in the cycle after an expiry. The specification now states it.
+     - header_lines, sequence model (close and take inputs in every cycle). No directed case puts a write in the expiry cycle, and the sequence model has no property on closed lanes.
+   * - For up to three cycles after a close the log-full flag still holds its judgment of an earlier number, and the head checks held writes in those cycles (architecture review).
+     - medium
+     - None: the number is at most three below the current one, which the test's margin covers at 32 entries (33 writes of four numbers and three lanes, 135 of 136). The specification now states it.
+     - log_full
+   * - Woken writes return their credits, so at a ``TRACKER_DEPTH`` above 32 more than 33 writes can pass the log-full test before taking their numbers, and the fixed margin of 136 no longer covers them. Above 32 entries the 32-deep wake queue can also overflow (architecture review).
+     - medium
+     - Open for depths above 32. At the built depth of 32 every such write holds a tracker entry, so at most 33 are outstanding and the wake queue cannot overflow. A larger depth needs a margin of 4 x (``TRACKER_DEPTH`` + 1) + 3 and a wake queue of ``TRACKER_DEPTH``.
+     - none at depths above 32, which are not built
+   * - The specification listed ``LOG_RECLAIM`` as static while traffic runs, while software must advance it during traffic (architecture review).
+     - medium
+     - The specification now lists it apart: it is advanced while traffic runs and reaches the test one to three cycles late, which can only reject a write early.
+     - log_full
+   * - Found by the architecture review and left as they are: the log settings other than ``LOG_RECLAIM`` are not guarded against a write during traffic, which the interface leaves to software; the statement of the block's share is a measurement on the workload run and is not derived from a 7-cycle spacing (the derived header-lane wait would be 10.5 cycles, the measured one is 4.6, because allocations come in bursts when the tracker is full); the two-cycle cadence is a peak that a slot-group boundary stretches by a cycle; above 64 entries the new-line flush-order queue is not reserved.
+     - low
+     - None at the built depth of 32. A core reset clears the ring with the rest of the block, and the memory channel resets with it (interface document, Resets), so no completion from before the reset reaches the ring.
+     - workload, resets

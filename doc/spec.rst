@@ -162,8 +162,8 @@ Signal                         Dir  Description
 ``log_data_base[23:0]``,       out  log configuration, static while traffic runs
 ``log_hdr_base[23:0]``,
 ``log_size_log2[4:0]``,
-``log_reclaim[31:0]``,
 ``hdr_idle_cycles[7:0]``
+``log_reclaim[31:0]``          out  first record to keep, advanced by software while traffic runs
 ``log_seq[31:0]``              in   next record sequence number
 ``entries_busy[7:0]``          in   tracker entries in use
 ``evt_write``                  in   a write took an entry
@@ -220,6 +220,7 @@ The models leave out the following:
 * Write-data slots, the flush-order queues, the CRC and the completion link's back-pressure are not modelled, and neither are resets.
 * Epochs are counted modulo 3 in the pipeline model and are not carried by the message model.
 * The pipeline model's media side is reduced to frees that can come in any cycle after an entry becomes active.
+* The sequence model has two lanes a header line, so a close skips at most one number and never leaves the current number beyond the three judged ones. It has no input for ``LOG_RECLAIM``, the log size or the head's check of held writes, and no property that a take never lands in a closed lane.
 
 Each model was run once with a bug put in to see it fail. With the release waiting only for the old-data line, the message model fails after 8 steps with a new line written before its header lane persisted. Without forwarding from the second write-back stage, the pipeline model fails when a fence on region 0 is followed two cycles later by a write to region 0, which is stamped with the closed epoch. With only the last take counted, the sequence model fails after 24 cycles with a log-full flag one number behind the current number.
 
@@ -260,7 +261,7 @@ Tracker. A waiting write's epoch, data slot and persistent bit are parked in 32 
 
 Epoch. Each fence slot keeps a tail bit and a predecessor slot for its region, and a slot whose predecessor has not completed is blocked. The predecessor's grant unblocks it one cycle later. Slots are served round-robin by a parallel-prefix pick, and fences and errors alternate when both wait. The error queue is four deep. The completion register is loaded only when empty, so completions leave at most every second cycle, which matches the head rate. A free reaches ``fab_cpl_valid`` four cycles later when nothing else waits: wait vector, empty flag, grant, port register. A fence with an empty snapshot takes a slot and the same path, so that it stays ordered behind earlier fences of its region.
 
-Media side. The payload word holds the epoch (bits 31:0), sequence bits 19:0 (51:32), the write-data slot (60:52) and the persistent bit (61). The log buffer's bank is the slot's bits 1:0 and its row bits 9:2. The write-data buffer's bank is the slot's bit 0 and its row bits 8:1, and bytes 0 to 31 are lanes 0 and 1. An old-data line is queued at its first beat, and its second beat waits until the last read beat has been written. A header lane counts as filled one cycle after its record's last beat, which keeps a header read behind its lane's write. Header lines are queued in ring order, and a lane opens only while fewer than 48 lines lie between the flush pointer and the open line, so lane state is kept for 64 lines. A header line stays busy until its persist completion, so a header tag is never in flight twice. A log slot is busy until its old-data line has been read out, and a write-data slot is returned once its new line has been read out. Each record reserves a record-queue slot, and one more for its header line when it takes lane 0. The flush-order queues are bypassed when empty. The ring's ready pipeline samples the slot group, header lines and window of the current number, judges that number and the two after it one cycle later, and marks the next number ready after counting the takes since the sample, so persistent writes can take numbers every second cycle. A number beyond the sampled groups is judged not ready and is sampled again. A close by the idle timer rounds the number up, and the pipeline is refilled before the next take. The log-full flag is judged the same way in every cycle, so it is exact for the number that an allocation takes. The write port alternates between the two queues, a writer wins every SRAM conflict and the read is retried, and the base addresses of the log areas are added on the way to the port. The CRC is computed as a constant term, a header term and one 256-input XOR tree used for both beats, with the first beat's term moved on by 256 bits, over three stages.
+Media side. The payload word holds the epoch (bits 31:0), sequence bits 19:0 (51:32), the write-data slot (60:52) and the persistent bit (61). The log buffer's bank is the slot's bits 1:0 and its row bits 9:2. The write-data buffer's bank is the slot's bit 0 and its row bits 8:1, and bytes 0 to 31 are lanes 0 and 1. An old-data line is queued at its first beat, and its second beat waits until the last read beat has been written. A header lane counts as filled one cycle after its record's last beat, which keeps a header read behind its lane's write. Header lines are queued in ring order, and a lane opens only while fewer than 48 lines lie between the flush pointer and the open line, so lane state is kept for 64 lines. A header line stays busy until its persist completion, so a header tag is never in flight twice. A log slot is busy until its old-data line has been read out, and a write-data slot is returned once its new line has been read out. Each record reserves a record-queue slot, and one more for its header line when it takes lane 0. The flush-order queues are bypassed when empty. The ring's ready pipeline samples the slot group, header lines and window of the current number, judges that number and the two after it one cycle later, and marks the next number ready after counting the takes since the sample, so persistent writes can take numbers every second cycle. A number beyond the sampled groups is judged not ready and is sampled again. A close by the idle timer rounds the number up, and the pipeline is refilled before the next take. The timer cannot expire in a cycle with a take, since a take restarts its count, and ready falls in the cycle after an expiry, so a close never meets a take. For up to three cycles after a close the log-full flag still holds its judgment of a number at most three below the current one, and the head's check of a held write in those cycles is covered by the margin of the log-full test (33 writes of four numbers and three lanes, 135 of the 136 numbers at 32 entries). ``LOG_RECLAIM`` reaches the test one to three cycles after it is written, so an advance can only reject a write early. The log-full flag is judged the same way in every cycle, so it is exact for the number that an allocation takes. The write port alternates between the two queues, a writer wins every SRAM conflict and the read is retried, and the base addresses of the log areas are added on the way to the port. The CRC is computed as a constant term, a header term and one 256-input XOR tree used for both beats, with the first beat's term moved on by 256 bits, over three stages.
 
 Resets. Each unit takes its own registered copy of the synchronized core reset, one cycle later, to keep the reset tree small. The port flops (``fab_req_credit``, ``fab_cpl_valid``, ``mc_wr_valid``), the media side of the tracker and the core half of the register crossing stay on the synchronizer's output, so the ports go quiet within three edges of ``rst_core_n`` falling. In ``test_mode`` the copies are bypassed. The write port's 344 data, address, strobe and tag flops are behind ten clock gates whose enable is the beat load, so ``mc_wr_ready`` drives only the gates and the valid flop.
 
