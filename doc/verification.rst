@@ -67,7 +67,9 @@ A chain passes when its length matches, its polarity matches its length, and at 
 Timing ECO guard
 ----------------
 
-``flow/eco/repair.tcl`` records every cell's master before the repair and compares after it. A new or removed instance, or a change of master that is more than a threshold swap of the same cell (the name less its ``_L``, ``_R`` or ``_SL`` suffix, with the same width and height), is a fault, and the script then exits with an error before it writes a database. It also fails when setup at SS is still under zero after the swaps, or when hold at FF is under zero and worse than before. ``make check-eco-selftest`` runs the script through ``tests/eco_plant_resize.tcl``, which changes one ``INVx1_ASAP7_75t_R`` into ``INVx2_ASAP7_75t_R`` after the repair. It passes only when the ECO exits 1, names that change as a fault and writes no database.
+``flow/eco/repair.tcl`` records every cell's master before the repair and compares after it. A new or removed instance, or a change of master that is more than a threshold swap of the same cell (the name less its ``_L``, ``_R`` or ``_SL`` suffix, with the same width and height), is a fault, and the script then exits with an error before it writes a database. It also fails when setup or hold is under zero at any of its corners (SS, TT, FF) after the swaps. ``make check-eco-selftest`` runs the script through ``tests/eco_plant_resize.tcl``, which changes one ``INVx1_ASAP7_75t_R`` into ``INVx2_ASAP7_75t_R`` after the repair. It passes only when the ECO exits 1, names that change as a fault and writes no database.
+
+The ECO makes three kinds of swap, each on the sign-off's extraction: a clock buffer of a port register whose clock arrives more than 30 ps off the port registers' mean at SS, a cell on a setup path under 10 ps, and a cell on a hold path under 3 ps, given a slower threshold only where its output has at least 30 ps of setup slack.
 
 Flow results
 ------------
@@ -79,9 +81,8 @@ Item                       Source                  Fails on
 =========================  ======================  ==========================================================
 ``routing:drc``            ``5_route_drc.rpt``,    any listed violation, a count above 0 at the router's last
                            ``5_2_route.log``       iteration, or violations the router leaves out of its count
-``slack:setup``            ``6_finish.rpt``        negative ``wns``, ``tns`` or worst max slack, or a setup
-                                                   violation count above 0
-``slack:hold``             ``6_finish.rpt``        a negative min path slack or a hold violation count above 0
+``slack:setup``            ECO report              negative worst or total setup slack after the ECO
+``slack:hold``             ECO report              negative worst hold slack after the ECO
 ``constrained:endpoints``  ``6_finish.rpt``,       a ``check_setup`` list that differs from the sign-off
                            sign-off configuration  configuration: inputs without a delay other than the reset
                                                    ports, unconstrained endpoints other than the allowed unread
@@ -94,6 +95,8 @@ Item                       Source                  Fails on
 ``grid:supply``            ``6_report.log``        a supply net of the DEF without the power-grid analysis line
                                                    that all its shapes are connected, or an unconnected node
 =========================  ======================  ==========================================================
+
+Setup and hold are read from the ECO's report (``build/flow/eco/report.txt``), the flow's last closure stage, which times the layout that is handed off on the sign-off's extraction. The flow's own final report times the layout before the ECO on the router's extraction, which reads up to 16 ps off the sign-off's.
 
 The router leaves violations among cells, at supplies of pads, at fill and at blockages out of its count, and says so in one warning. These are real shapes on the die, so the check adds them to the count.
 
@@ -148,8 +151,10 @@ Case                            Input                                           
 Router violations listed        ``tests/cases/route_drc_violations.rpt``         ``routing:drc``, 2 in ``5_route_drc.rpt``
 Router count raised             ``5_2_route.log`` with the last count set to 3  ``routing:drc``, 3 at the last iteration
 Supply not reported             ``6_report.log`` without the VSS line           ``grid:supply``, no report of VSS
-Final report missing            no ``6_finish.rpt``                             ``slack:setup``, not evaluated
-Final report garbled            ``wns max n/a``                                 ``slack:setup``, cannot read line 10
+Final report missing            no ``6_finish.rpt``                             ``constrained:endpoints``, not evaluated
+ECO report missing              no ``report.txt``                               ``slack:setup``, not evaluated
+ECO report garbled              ``after   setup_wns_ps n/a``                    ``slack:setup``, cannot read line 48
+ECO report with a hold miss     hold set to -0.50 ps in the ``after`` line      ``slack:hold``, worst hold slack -0.5 ps
 Endpoint not stated             an extra unconstrained endpoint                 ``constrained:endpoints``, not stated:
                                                                                 ``fab_req_valid``
 Allowed name dropped            configuration copy without ``reg_addr[1]``      ``constrained:endpoints``, not stated:
