@@ -2,6 +2,8 @@
 
 BUILD := build
 TOP := leduc_ulu
+# cores for the whole sign-off run, whose memory grows with them
+SIGNOFF_JOBS ?= 6
 
 .PHONY: all test model bench synth floorplan place route final eco views signoff clean ci
 
@@ -19,7 +21,7 @@ include ci.mk
 # the whole sign-off of the layout that is handed off, then the project's own
 # checks of what it does not measure
 signoff: views
-	signoff run signoff/$(TOP).toml --record
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_rules.tcl
 	$(MAKE) --no-print-directory check-pins
