@@ -25,6 +25,7 @@ signoff: views
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DB=$(BUILD)/flow/eco/$(TOP).def openroad -exit -no_init scripts/check_rules.tcl
 	$(MAKE) --no-print-directory check-pins
+	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory checks
 
 clean:
