@@ -18,7 +18,7 @@ Keep-out (PLL)  318.708 196.020 367.740 245.160     49.032 x 49.140
 
 The boxes are those of ``flow/floorplan/outline.mk``. Inside the keep-out every routing layer from M1 to M9 carries an obstruction of the block's own. Below M9 it starts 0.2 um above the keep-out's south edge, so that those rails and that strap are not cut.
 
-Note that the LEF view obstructs every layer from M1 to M9 over the whole die, keep-out included. A chip placer or router that reads only the LEF therefore sees neither the free keep-out nor the free tracks below. The DEF and GDS of the ECO layout show both.
+The LEF view obstructs M1 to M9 over the block except over the keep-out and along every reserved M6 and M7 track, where the openings are the block's own shapes grown by the layer's spacing, and around the pins. The kit's technology LEF has no overlap layer, so the LEF cannot draw the block's L shape: the chip must allow the PLL inside the block's bounding box. ``make check-pins`` holds the LEF's pins and openings to the DEF.
 
 Pins
 ----
