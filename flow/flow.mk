@@ -126,7 +126,7 @@ eco: final
 	  $(call extract,$(SAVED)/6_final.def,$(ECO)/start.spef) > $(ECO)/extract.log 2>&1 && \
 	  DB_IN=$(abspath $(SAVED)/6_final.odb) DB_OUT=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(ECO)/start.spef) \
 	    ECO_SDC=$(abspath constraints/func.sdc) DONT_USE='$(DONT_USE)' REPORT_FILE=$(abspath $(ECO)/report.txt) \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_PORT_SKEW_TARGET=$(ECO_PORT_SKEW_TARGET) NETLIST_OUT=$(abspath $(ECO)/$(TOP).v) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_PORT_SKEW_TARGET=$(ECO_PORT_SKEW_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) NETLIST_OUT=$(abspath $(ECO)/$(TOP).v) \
 	    $(router_session) flow/eco/repair.tcl > $(ECO)/repair.log 2>&1 && \
 	  tail -n 1 $(ECO)/repair.log && \
 	  DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def $(router_session) flow/export/def.tcl && \

@@ -153,7 +153,7 @@ check-eco-selftest:
 	test -f $(BUILD)/flow/db/6_final.odb && test -f $(ECO_DIR)/start.spef || { echo "no final database or its SPEF: run make eco"; echo FAIL; exit 1; }; \
 	DB_IN=$(abspath $(BUILD)/flow/db/6_final.odb) DB_OUT=$(abspath $(ECO_SELFTEST)/eco.odb) \
 	  SPEF_FILE=$(abspath $(ECO_DIR)/start.spef) ECO_SDC=$(abspath constraints/func.sdc) DONT_USE='$(DONT_USE)' \
-	  REPORT_FILE=$(abspath $(ECO_SELFTEST)/report.txt) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_GUARD=30 ECO_PORT_SKEW_TARGET=30 \
+	  REPORT_FILE=$(abspath $(ECO_SELFTEST)/report.txt) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_GUARD=30 ECO_PORT_SKEW_TARGET=30 ECO_SLEW_TARGET=310 \
 	  timeout $(CHECK_TIMEOUT) $(router_session) tests/eco_plant_resize.tcl > $(ECO_SELFTEST)/eco.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^FAULT .*INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R, which is not a threshold swap" $(ECO_SELFTEST)/report.txt \
 	  && [ ! -f $(ECO_SELFTEST)/eco.odb ]; then \

@@ -15,3 +15,8 @@ ECO_HOLD_SETUP_GUARD = 30
 # mean of all port registers get a threshold swap on their nearest clock
 # buffer. The sign-off's limit is 5% of the period, 35.7 ps.
 ECO_PORT_SKEW_TARGET = 30
+
+# Loads on the scan enable tree, which the flow's repair does not see under
+# the case analysis, are held under this slew (ps) at SS by threshold swaps
+# on their drivers. The kit's limit is 320 ps.
+ECO_SLEW_TARGET = 310

@@ -10,8 +10,8 @@
 # threshold voltage, or if setup or hold is still under zero.
 #
 # Environment: FLOW_HOME, DB_IN, DB_OUT, SPEF_FILE, ECO_SDC, DONT_USE,
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_SETUP_GUARD and
-# ECO_PORT_SKEW_TARGET (ps), REPORT_FILE, and NETLIST_OUT for the netlist
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_SETUP_GUARD, ECO_PORT_SKEW_TARGET
+# and ECO_SLEW_TARGET (ps), REPORT_FILE, and NETLIST_OUT for the netlist
 # without physical-only cells (optional)
 set kit $::env(FLOW_HOME)/platforms/asap7
 
@@ -180,6 +180,78 @@ puts $report [format "port skew swaps %d, mean %.2f ps, worst offset %.2f ps" $s
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
 
+# The scan enable tree is held constant in both modes, so the flow's repair
+# does not see its slews, while the sign-off checks them. With the case
+# analysis on scan_en lifted for the check, a tree net whose loads see more
+# than the target gets a faster threshold on its driver, round by round.
+proc tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set result {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend result $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $result
+}
+unset_case_analysis [get_ports scan_en]
+set slew_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  foreach net [tree_nets scan_en] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $::env(ECO_SLEW_TARGET)} {
+      continue
+    }
+    set inst [get_cells [list [[$driver getInst] getName]]]
+    set master [get_property $inst ref_name]
+    set faster [faster_master $master]
+    if {$faster ne ""} {
+      replace_cell $inst $faster
+      puts $report [format "slew %s %.1f ps: driver %s %s -> %s" [$net getName] $worst [get_full_name $inst] $master $faster]
+      incr slew_swaps
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set worst_tree_slew 0.0
+foreach net [tree_nets scan_en] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      set worst_tree_slew [expr {max($worst_tree_slew, [get_property $pin slew_max])}]
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts $report [format "scan enable tree: slew swaps %d, worst slew %.1f ps" $slew_swaps $worst_tree_slew]
+
 # Hold paths under the margin get a slower threshold on one cell of their data
 # path in each round, the launching flop included: the cell with the most
 # setup slack at its output, if that slack is above the guard, so that setup
@@ -275,6 +347,10 @@ if {$faults > 0} {
 }
 if {$setup_after < 0} {
   puts "Error: setup slack is still [format %.2f $setup_after] ps after the ECO"
+  exit 1
+}
+if {$worst_tree_slew > $::env(ECO_SLEW_TARGET)} {
+  puts "Error: the scan enable tree still has [format %.1f $worst_tree_slew] ps of slew after the ECO"
   exit 1
 }
 if {$hold_after < 0} {
