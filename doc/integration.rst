@@ -74,8 +74,8 @@ The block has one supply pair, ``VDD`` (0.7 V) and ``VSS``. Its supply pins are 
 =======  =====  ======  ======================  ===================  ==========
 Net      Layer  Straps  First and last x (um)   y (um)               Width (um)
 =======  =====  ======  ======================  ===================  ==========
-``VDD``  M9     338     1.89 to 365.85          1.071 to 244.089     0.48
-``VSS``  M9     339     1.35 to 366.39          1.008 to 244.152     0.48
+``VDD``  M9     337     1.89 to 365.85          1.071 to 244.089     0.48
+``VSS``  M9     338     1.35 to 366.39          1.008 to 244.152     0.48
 =======  =====  ======  ======================  ===================  ==========
 
 The grid below the pins is built by ``flow/floorplan/pdn.tcl``:
@@ -100,26 +100,26 @@ Clocks
 
 ``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
-The insertion delay from each clock pin to the register clock pins is given below at each corner. The Liberty column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views at a 20 ps input slew. The other columns were measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are fed from above the leaves.
+The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops. The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
-========  ======  =============  ========================  ==========  =============
-Clock     Corner  Liberty min /  Flops min / mean / max    Flop        Macros min /
-                  max (ps)       (ps)                      spread      max (ps)
-========  ======  =============  ========================  ==========  =============
-clk_core  SS      288.6 / 542.4  396.1 / 455.5 / 574.3     178.2       276.8 / 509.5
-clk_core  TT      221.4 / 392.9  283.7 / 332.3 / 413.4     129.7       210.2 / 370.1
-clk_core  FF      180.5 / 307.9  218.9 / 261.5 / 323.2     104.3       170.8 / 295.5
-clk_reg   SS      211.4 / 229.2  200.2 / 222.3 / 240.5     40.3        none
-clk_reg   TT      155.7 / 169.6  145.3 / 163.2 / 175.5     30.2        none
-clk_reg   FF      122.6 / 135.3  113.3 / 128.9 / 138.9     25.6        none
-========  ======  =============  ========================  ==========  =============
+========  ======  ========================  ==========  =============
+Clock     Corner  Flops min / mean / max    Flop        Macros min /
+                  (ps)                      spread      max (ps)
+========  ======  ========================  ==========  =============
+clk_core  SS      400.8 / 461.5 / 597.8     197.0       305.2 / 478.1
+clk_core  TT      298.6 / 340.6 / 438.8     140.2       228.3 / 348.7
+clk_core  FF      234.9 / 270.5 / 348.9     114.0       183.5 / 275.3
+clk_reg   SS      183.3 / 199.6 / 216.2     32.9        none
+clk_reg   TT      130.9 / 145.3 / 157.8     26.9        none
+clk_reg   FF      101.0 / 114.1 / 124.6     23.6        none
+========  ======  ========================  ==========  =============
 
-``clk_core`` clocks 19,324 flops and the 35 macros, ``clk_reg`` the 128 flops of the register front end.
+``clk_core`` clocks 19,352 flops and the 35 macros, ``clk_reg`` the 128 flops of the register front end. The figures are from the release layout (commit 40dddcb).
 
 Port budgets
 ------------
 
-Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (455.5 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (461.5 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
 
 ==============================================  ========  ================  ================
 Ports                                           Clock     Input, max (ps)   Output, max (ps)
@@ -159,12 +159,12 @@ Reset             Minimum low time          Alone, it does this
 Scan
 ----
 
-The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are listed flop by flop in ``build/flow/db/scan_chains.txt``.
+The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are stitched again by clock leaf after the clock tree is built and are listed flop by flop in ``build/flow/db/scan_chains.txt``.
 
 =========================================  ==========  ==================================
 Ports                                      Clock       Flops
 =========================================  ==========  ==================================
-``scan_in[k]``, ``scan_out[k]``, k = 0-14  clk_core    1,288, or 1,289 for k = 3, 7, 11, 14
+``scan_in[k]``, ``scan_out[k]``, k = 0-14  clk_core    1,284 to 1,297
 ``scan_in[15]``, ``scan_out[15]``          clk_reg     128
 =========================================  ==========  ==================================
 
