@@ -204,26 +204,26 @@ Layout rule check
 
     CHECK_DB=build/flow/eco/leduc_ulu.def openroad -exit -no_init scripts/check_rules.tcl
 
-It prints one line per item, ``PASS`` or ``FAIL``, the item and its figures, then ``check_rules: all rules met`` or ``check_rules: N rules missed``, and exits with 1 when a rule is missed. A missing layout, a layout without routed nets and a rule that cannot be measured fail with ``not measured`` and the reason. On the ECO layout it prints the lines below.
+It prints one line per item, ``PASS`` or ``FAIL``, the item and its figures, then ``check_rules: all rules met`` or ``check_rules: N rules missed``, and exits with 1 when a rule is missed. A missing layout, a layout without routed nets and a rule that cannot be measured fail with ``not measured`` and the reason. On the release layout (commit 40dddcb) it prints the lines below.
 
 ===============  ==========================================  ==============================================================
-Rule             Fails when                                  Line on the ECO layout
+Rule             Fails when                                  Line on the release layout
 ===============  ==========================================  ==============================================================
-``reserved``     a signal wire, via or supply shape          ``PASS reserved 711023 M6/M7 shapes, 0 nets touch a reserved
+``reserved``     a signal wire, via or supply shape          ``PASS reserved 648254 M6/M7 shapes, 0 nets touch a reserved
                  overlaps a reserved M6 or M7 track. The     track (pitch 0.256 um)``
                  line names up to five nets, each with the
                  layer and track (um) it touches.
-``padding``      a cell of a master with five or more        ``PASS padding 312 listed masters, 48292 placed cells, 0
+``padding``      a cell of a master with five or more        ``PASS padding 312 listed masters, 48442 placed cells, 0
                  signal pins has no free site on one side.   without a free site on each side``
                  Fillers and decaps count as free. The line
                  names up to five such cells.
-``clock_trunk``  under 95% of the trunk's wire is on M6 and  ``PASS clock_trunk 355 trunk nets, 23540.8 um of wire, 97.1%
+``clock_trunk``  under 95% of the trunk's wire is on M6 and  ``PASS clock_trunk 387 trunk nets, 22430.8 um of wire, 97.5%
                  M7, or a trunk net longer than 20 um has    on M6 and M7 (at least 95%), 0 nets over 20 um with under 10%
                  under 10% of its wire there. The line       there``
                  names up to five such nets.
 ===============  ==========================================  ==============================================================
 
-The trunk is every clock net, from ``clk_core`` and ``clk_reg`` down, that drives no register or macro clock pin. ``make check-layout-selftest`` plants one fault of each rule, and of the floorplan check's macros, pins, keep-out and scan items, in copies of the ECO layout's DEF, and passes only when each copy fails its own item and names what was planted.
+The trunk is every clock net, from ``clk_core`` and ``clk_reg`` down, that drives no register, macro or clock gate. The gates sit at the leaves, so a net that feeds one is a leaf net and routes low, as the router treats it. ``make check-layout-selftest`` plants one fault of each rule, and of the floorplan check's macros, pins, keep-out and scan items, in copies of the ECO layout's DEF, and passes only when each copy fails its own item and names what was planted.
 
 Log area and software
 ---------------------

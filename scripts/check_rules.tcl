@@ -228,7 +228,10 @@ check padding {
     "[dict size $padded] listed masters, $listed placed cells, [llength $short] without a free site on each side [lrange $short 0 4]"
 }
 
-# clock trunk: clock nets from the clock ports that drive no register or macro
+# clock trunk: clock nets from the clock ports that drive no register, macro
+# or clock gate. The gates sit at the leaves, so a net that feeds one is a
+# leaf net and routes low, as the router treats it; the gated trees below
+# them have trunk nets of their own.
 check clock_trunk {
   set trunk {}
   set pending {}
@@ -252,11 +255,15 @@ check clock_trunk {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
+        }
+        if {[string match ICG* $master]} {
+          set leaf 1
         }
       } else {
         set leaf 1
