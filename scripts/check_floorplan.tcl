@@ -387,7 +387,9 @@ check layers {
   if {$top_level > [[$tech findLayer M7] getRoutingLevel]} {
     lappend problems "signals up to $top_signal"
   }
-  set strap_limit [expr {round(1.0 * $dbu)}]
+  # A via stack whose M8 strap is left out beside the keep-out jogs on M7 to
+  # the next strap of its net, up to 1.3 um; a strap is far longer.
+  set strap_limit [expr {round(2.0 * $dbu)}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       foreach swire [$net getSWires] {
