@@ -268,7 +268,7 @@ Resets. Each unit takes its own registered copy of the synchronized core reset, 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. The placed block holds 120,836 cells, above the planned 80,000, with the sizing parameter at the lower bound of its range: repair, hold buffers on the SRAM inputs and a clock tree of small leaf clusters add about 43,000 cells to the synthesized count.
+The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. The placed block holds 98,335 cells, above the planned 80,000, with the sizing parameter at the lower bound of its range: repair buffers and rebuilt logic (about 11,000), hold buffers (about 6,900) and the clock tree (about 2,400) come on top of the synthesized logic. One RTL change was made after the freeze, in the header ring's ready pipeline, for the failing throughput goal (see Media latency).
 
 Timing ECO
 ----------
