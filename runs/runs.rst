@@ -36,6 +36,17 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 25   whole sign-off of run 24           sign-off    +7.8      0         +4.7         --        0    16,349           120,836  10
 26   ECO stage, own configuration       sign-off    +7.8      0         +4.7         --        0    16,349           120,836  10
 27   slot-group phase in the bench      sign-off    +7.8      0         +4.7         --        0    16,349           120,836  10
+28   committed flow, current RTL        ECO         -16.1     --        +9.6         --        0    --               118,259  11
+29   chains by clock leaf               ECO         -3.4      --        +9.0         --        0    --               114,920  11
+30   earlier macro clock taps           sign-off    +29.4     0         +3.8         --        0    --               113,168  11
+31   hold margin 5, SRAM pins 28 ps     sign-off    +29.2     0         -5.4         --        0    --               95,337   11
+32   port registers 28 ps (to 36)       sign-off    +23.4     0         +6.9         --        0    --               97,731   11
+37   18 ps on port registers after CTS  sign-off    +12.0     0         +8.8         --        0    --               98,043   11
+38   whole sign-off, grid fix           sign-off    +14.5     0         +9.4         --        0    16,276           --       13
+39   ring RTL with the run 37 flow      ECO         +7.35     0         -0.20        --        0    --               --       13
+40   hold swaps, scan ports outside     ECO         +5.37     0         +3.93        --        0    --               --       13
+41   port-skew swaps                    sign-off    +8.3      0         +7.9         --        0    --               --       13
+42   slew swaps, make signoff, clone    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -52,6 +63,9 @@ without the 35 macros. Synthesized cell area is the total less the macros'
 41,575 um2.
 
 ``runs/signoff.csv`` is written by the sign-off's ``--record`` option and is
-not edited by hand. Its ``leduc_ulu`` rows come from the size, placement and
-slack checks of run 22 (the frozen layout), its ``leduc_ulu_eco`` rows from the
-whole run 27.
+not edited by hand. Its rows come from run 42, the whole sign-off that
+``make signoff`` ran from a clean clone at commit 40dddcb.
+
+Runs 28 to 37 are the cell-count and hold runs of record 11 (runs 33 to 36
+are given there). Runs 39 to 41 give the ECO's own timing on the sign-off's
+extraction, run 41 with the sign-off's slack, electrical and clock checks.
