@@ -187,19 +187,27 @@ Until a final layout exists, both clock-tree cases stop at the missing netlist.
 Results
 -------
 
-========================  =====================================================  =============================================
-Check                     Run on                                                 Result
-========================  =====================================================  =============================================
-four-state                RTL                                                    FAIL, ``mc_wr_last`` unknown from release
-                                                                                 until the first line write
-four-state                first full synthesized netlist (105,023 cells)         FAIL, as on the RTL
-scan shift                that netlist with flops swapped and chains stitched    PASS, 15 chains of 1,706 or 1,707 flops
-                          by the project's scan scripts, without placement       and one of 127
-threshold mix             the synthesized netlist written as DEF                 PASS, SLVT 0%, LVT 5.16%, RVT 94.84%
-clock tree                not run, no routed layout yet
-floorplan                 placed and stitched layout (``3_place.def``)           PASS, 35 macros, 16 chains, 64.3% utilization
-flow reports              routed layout of the RTL with the deepest paths cut    FAIL: setup WNS -8.57 ps (13 endpoints), hold
-                                                                                 -18.05 ps (29 endpoints), 4 router violations
-                                                                                 left out of its count, no ``check_setup``
-equivalence               routed netlist of that layout (``6_final.v``)          PASS in 14 s
-========================  =====================================================  =============================================
+Every check below was run on the release layout that commit 40dddcb builds (run 42), with the scripts of commit a8fa10f. The self-tests were run on the same layout and passed, each case failing as listed above.
+
+=========================  ===========================================  =============================================
+Check                      Run on                                       Result
+=========================  ===========================================  =============================================
+threshold mix              ECO layout's DEF                             PASS, SLVT 8.20%, LVT 29.53%, RVT 62.28% of
+                                                                        98,335 cells
+clock tree                 ECO netlist and SPEF, SS and FF              PASS, ``clk_core`` flops 400.8 to 597.8 ps at
+                                                                        SS, port registers 403.7 to 510.3 ps
+four-state                 synthesized netlist                          PASS, every control output known from release
+four-state                 RTL                                          PASS
+scan shift                 ECO netlist, chain file of the tree stage    PASS, 16 chains of 1,284 to 1,297 flops and
+                                                                        one of 128
+floorplan                  ECO layout's DEF                             PASS, 35 macros in 16 facing pairs, 16 chains,
+                                                                        65.3% utilization
+floorplan                  placed layout (``3_place.def``) with the     PASS
+                           placement stage's chain file
+rules                      ECO layout's DEF                             PASS, see the integration notes
+pins                       views, ECO layout's DEF and the RTL          PASS, 1,203 ports, 0 moved
+flow results               flow reports, ECO report, final DEF          PASS, setup +5.37 ps and hold +3.93 ps on the
+                                                                        ECO's timer, 0 router violations
+=========================  ===========================================  =============================================
+
+The first run of ``make signoff`` at commit 40dddcb ended SIGNOFF PASS and then stopped in the floorplan check, whose layer item took the grid's M7 via jogs beside the keep-out (up to 1.3 um) for straps. The rule script's per-net trunk item failed on two nets that feed clock gates only. Both scripts were corrected (commits a8fa10f and bf3049f) before the results above were taken.
