@@ -131,6 +131,8 @@ Ports                                           Clock     Input, max (ps)   Outp
 every port in scan shift                        its own   2000              2000
 ==============================================  ========  ================  ================
 
+The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the views' clock-to-output reads 26 to 32 ps early at SS and 14 to 17 ps at FF (``runs/14_views.rst``).
+
 An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
 
 Resets
@@ -173,15 +175,15 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out``
 Power and IR drop
 -----------------
 
-The figures below are those of sign-off run 27 at commit b4e99a7, the last whole sign-off of the ECO layout.
+The figures below are those of sign-off run 42, the release run at commit 40dddcb.
 
 ===========================================  ==========================================
 Figure                                       Value
 ===========================================  ==========================================
-Power at 1.4 GHz, workload bench, typical    237.5 mW
-Static IR drop of the block, each rail       1.49% of 0.7 V (10.4 mV)
+Power at 1.4 GHz, workload bench, typical    241.2 mW
+Static IR drop of the block, each rail       1.57% of 0.7 V (11.0 mV)
 Limit per rail                               3% (21 mV)
-Left for the chip's grid                     1.51% (10.6 mV) per rail
+Left for the chip's grid                     1.43% (10.0 mV) per rail
 ===========================================  ==========================================
 
 The chip's own grid drop from its supply to the block's M9 straps must stay within the share that is left.
@@ -192,7 +194,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz, whose worst path starts at the header SRAMs' read data (+7.8 ps at SS in sign-off run 27), and with it the ``minimum_period`` of 706.2 ps in the SS Liberty view,
+* the block's own setup margin at 1.4 GHz (+8.3 ps at SS in sign-off run 42, whose worst functional paths start at the header SRAMs' read data), and with it the ``minimum_period`` of 700.8 ps in the SS Liberty view,
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check
