@@ -194,7 +194,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+8.3 ps at SS in sign-off run 42, whose worst functional paths start at the header SRAMs' read data), and with it the ``minimum_period`` of 700.8 ps in the SS Liberty view,
+* the block's own setup margin at 1.4 GHz (+8.3 ps at SS in sign-off run 42, and at TT the worst path starts at a header SRAM's read data), and with it the ``minimum_period`` of 700.8 ps in the SS Liberty view,
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check
