@@ -140,3 +140,51 @@ the tree). Commits after 40dddcb up to 9799d39 change no flow input, and
 Run 43: release bars
 --------------------
 
+Run 43 is ``signoff run signoff/leduc_ulu.toml --release -j 6`` in the same
+clone, at commit 9799d39, on the same layout (every stage reported its inputs
+unchanged). The release bars apply, so no item may be open, and the figures
+are compared with ``runs/signoff.csv`` as run 42 recorded them. It took
+2,332 s and ended:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  crossings    6 of 6 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  lvs          7 of 7 items passed, 379 s
+    PASS  bench        16 of 16 items passed, 448 s
+    PASS  rtl          6 of 6 items passed, 536 s
+    PASS  electrical   13 of 13 items passed, 708 s
+    PASS  parasitics   3 of 3 items passed, 708 s
+    PASS  slack        36 of 36 items passed, 712 s
+    PASS  corners      11 of 11 items passed, 712 s
+    PASS  power        4 of 4 items passed, 786 s
+    PASS  routing      6 of 6 items passed, 1358 s
+    PASS  macros       19 of 19 items passed, 1390 s
+    PASS  ir           2 of 2 items passed, 1442 s
+    PASS  gatesim      24 of 24 items passed, 1477 s
+    PASS  drc          3 of 3 items passed, 2235 s
+    PASS  clocks       16 of 16 items passed, 2248 s
+    PASS  exceptions   3 of 3 items passed, 2248 s
+    PASS  constrained  19 of 19 items passed, 2248 s
+    PASS  sdc          21 of 21 items passed, 2249 s
+    PASS  mutants      2 of 2 items passed, 2320 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leduc_ulu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run or not judged: the antenna check (the kit has no antenna rules), the
+frozen, rebuilt, levels and faults checks (nothing of theirs is configured),
+and DRC outside the deck's 185 sampled windows of 925, where the router's own
+full-die count is 0.

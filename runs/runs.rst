@@ -47,6 +47,7 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 40   hold swaps, scan ports outside     ECO         +5.37     0         +3.93        --        0    --               --       13
 41   port-skew swaps                    sign-off    +8.3      0         +7.9         --        0    --               --       13
 42   slew swaps, make signoff, clone    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
+43   release bars, same layout          sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
