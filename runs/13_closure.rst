@@ -188,3 +188,19 @@ Not run or not judged: the antenna check (the kit has no antenna rules), the
 frozen, rebuilt, levels and faults checks (nothing of theirs is configured),
 and DRC outside the deck's 185 sampled windows of 925, where the router's own
 full-die count is 0.
+
+Run 44: make signoff again from a clean clone
+---------------------------------------------
+
+Run 44 is ``make signoff`` once more in a new clone of commit 9892873, with
+an empty build folder and HOME, unattended, after the two scripts were
+corrected. It took 2,809 s and exited 0: the sign-off ended ``SIGNOFF PASS
+leduc_ulu: 28 passed`` and wrote the same figures to ``runs/signoff.csv`` as
+run 42, and every own check that ``make signoff`` runs then passed:
+
+::
+
+    check_floorplan: all items pass
+    check_rules: all rules met
+    check_pins: pass
+    check_flow: all items pass

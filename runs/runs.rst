@@ -48,6 +48,7 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 41   port-skew swaps                    sign-off    +8.3      0         +7.9         --        0    --               --       13
 42   slew swaps, make signoff, clone    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 43   release bars, same layout          sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
+44   make signoff, clean clone again    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
