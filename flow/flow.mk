@@ -154,6 +154,35 @@ views: eco
 
 .PHONY: synth floorplan place cts route final eco views
 
+# A few port arcs of each Liberty view against flat timing of the same layout
+# with the sign-off's database, libraries and parasitics of that corner, so a
+# whole sign-off run of this layout comes first (SIGNOFF_RUN). The flat side
+# runs in OpenROAD, which writes the sign-off's database.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+ARCS := $(VIEWS)/arcs
+ARC_PORT_CLOCKS := fab_req_sop clk_core mc_wr_ready clk_core reg_wdata[0] clk_reg \
+	fab_cpl_valid clk_core mc_wr_data[5] clk_core reg_ack clk_reg
+view-arcs: views
+	@test -f $(SIGNOFF_RUN)/layout/final.odb || { echo "view-arcs: no sign-off layout in $(SIGNOFF_RUN)" >&2; exit 1; }
+	@python3 -c 'import hashlib, json, sys; ran = json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]); \
+	  sys.exit(0 if ran == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "view-arcs: the sign-off run in $(SIGNOFF_RUN) judged another layout")' \
+	  $(SIGNOFF_RUN)/report.json $(ECO)/$(TOP).def
+	rm -rf $(ARCS) && mkdir -p $(ARCS)
+	for corner in SS TT FF; do \
+	  for side in flat view; do \
+	    ARC_SIDE=$$side ARC_CORNER=$$corner ARC_PORTS='$(ARC_PORT_CLOCKS)' ARC_LIB_COPIES=$(abspath $(SIGNOFF_RUN)/liberty) \
+	      ARC_DB=$(abspath $(SIGNOFF_RUN)/layout/final.odb) ARC_SPEF=$(abspath $(SIGNOFF_RUN)/parasitics/$$corner.spef) \
+	      ARC_VIEW=$(abspath $(VIEWS)/$(TOP)_$$corner.lib) ARC_VIEW_NETLIST=$(abspath $(VIEWS)/$(TOP).v) \
+	      ARC_SDC=$(abspath constraints/func.sdc) ARC_OUT=$(abspath $(ARCS))/$${corner}_$$side.tsv \
+	      $$(if [ $$side = flat ]; then echo '$(OPENROAD) -no_init -exit -threads 8'; else echo '$(router_session)'; fi) \
+	      flow/export/view_arcs.tcl > $(ARCS)/$${corner}_$$side.log 2>&1 || exit 1; \
+	  done; \
+	  grep -h "worst slack" $(ARCS)/$${corner}_flat.log | sed "s/^/$$corner flat: /"; \
+	done
+	python3 flow/export/arcs_table.py $(ARCS) | tee $(ARCS)/arcs.rst
+
+.PHONY: view-arcs
+
 # the README's layout picture, drawn from the ECO layout's GDS
 picture: eco
 	PICTURE_GDS=$(abspath $(ECO)/$(TOP).gds) PICTURE_PNG=$(abspath doc/figures/layout.png) \

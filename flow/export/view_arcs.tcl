@@ -1,7 +1,29 @@
 set side $::env(ARC_SIDE)
 set ports $::env(ARC_PORTS)
 
-foreach library $::env(ARC_LIBS) {
+# The corner's cell and SRAM libraries, taking the sign-off's edited copy of
+# a library where it holds one, as the flat timing must equal the sign-off's.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner $::env(ARC_CORNER)
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob -nocomplain $kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]]
+    if {[llength $found] == 0} {
+      error "view_arcs: no $group $vt library at $corner in $kit"
+    }
+    set library [lindex $found 0]
+    set copy $::env(ARC_LIB_COPIES)[regsub {\.gz$} $library {}]
+    if {[file exists $copy]} {
+      set library $copy
+    }
+    lappend libraries $library
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64} {
+  lappend libraries $kit/$macro.lib
+}
+foreach library $libraries {
   read_liberty $library
 }
 
