@@ -145,6 +145,7 @@ module ulu_buffers (
 
   ulu_buffers_queue u_record_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .push_valid (record_push_valid),
     .push_data  (record_push_data),
@@ -160,6 +161,7 @@ module ulu_buffers (
 
   ulu_buffers_queue u_new_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .push_valid (new_push_valid),
     .push_data  (new_push_data),

@@ -1,5 +1,6 @@
 module ulu_buffers_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        push_valid,
@@ -64,13 +65,14 @@ module ulu_buffers_queue (
   end
 
   ulu_rf_64x64 u_rf (
-    .clk   (clk),
-    .wen   (wen),
-    .waddr (waddr),
-    .wdata (wdata),
-    .ren   (ren),
-    .raddr (raddr),
-    .rdata (rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (wen),
+    .waddr   (waddr),
+    .wdata   (wdata),
+    .ren     (ren),
+    .raddr   (raddr),
+    .rdata   (rdata)
   );
 
   // a word is readable once its write edge has passed

@@ -238,35 +238,38 @@ module ulu_buffers_sched (
   // log buffer: bank = slot[1:0], lanes 0-1 hold bytes 0-31
   for (genvar m = 0; m < 16; m++) begin : g_log
     ulu_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (log_ce[(m / 4) * 2 + (m % 4) / 2]),
-      .we    (log_we[(m / 4) * 2 + (m % 4) / 2]),
-      .addr  (log_addr[(m / 4) * 2 + (m % 4) / 2]),
-      .wdata (log_wdata[(m % 2) * 128 +: 128]),
-      .rdata (log_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (log_ce[(m / 4) * 2 + (m % 4) / 2]),
+      .we      (log_we[(m / 4) * 2 + (m % 4) / 2]),
+      .addr    (log_addr[(m / 4) * 2 + (m % 4) / 2]),
+      .wdata   (log_wdata[(m % 2) * 128 +: 128]),
+      .rdata   (log_rdata[m])
     );
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_hdr
     ulu_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (hdr_ce[m]),
-      .we    (hdr_we[m]),
-      .addr  (hdr_addr[m]),
-      .wdata (hdr_wdata),
-      .rdata (hdr_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (hdr_ce[m]),
+      .we      (hdr_we[m]),
+      .addr    (hdr_addr[m]),
+      .wdata   (hdr_wdata),
+      .rdata   (hdr_rdata[m])
     );
   end
 
   // write-data buffer: bank = slot[0]
   for (genvar m = 0; m < 8; m++) begin : g_wd
     ulu_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (wd_ce[(m / 4) * 2 + (m % 4) / 2]),
-      .we    (wd_we[(m / 4) * 2 + (m % 4) / 2]),
-      .addr  (wd_addr[(m / 4) * 2 + (m % 4) / 2]),
-      .wdata (wd_wdata[(m % 2) * 128 +: 128]),
-      .rdata (wd_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (wd_ce[(m / 4) * 2 + (m % 4) / 2]),
+      .we      (wd_we[(m / 4) * 2 + (m % 4) / 2]),
+      .addr    (wd_addr[(m / 4) * 2 + (m % 4) / 2]),
+      .wdata   (wd_wdata[(m % 2) * 128 +: 128]),
+      .rdata   (wd_rdata[m])
     );
   end
 

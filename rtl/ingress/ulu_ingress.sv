@@ -1,5 +1,6 @@
 module ulu_ingress (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         rst_port_n,
 
@@ -162,6 +163,7 @@ module ulu_ingress (
   // lookup and head
   ulu_ingress_lookup u_lookup (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .req_visible     (queue_visible),
     .req_kind        (queue_head[60:59]),

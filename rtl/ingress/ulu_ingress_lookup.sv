@@ -1,5 +1,6 @@
 module ulu_ingress_lookup (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        req_visible,
@@ -180,12 +181,13 @@ module ulu_ingress_lookup (
 
   for (genvar m = 0; m < 4; m++) begin : g_table
     ulu_sram_256x34 u_table (
-      .clk   (clk),
-      .ce    (port_ce[m]),
-      .we    (port_we[m]),
-      .addr  (port_addr[m]),
-      .wdata (port_wdata[m]),
-      .rdata (mem_rdata[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (port_ce[m]),
+      .we      (port_we[m]),
+      .addr    (port_addr[m]),
+      .wdata   (port_wdata[m]),
+      .rdata   (mem_rdata[m])
     );
   end
 

@@ -1,5 +1,6 @@
 module ulu_rf_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -8,9 +9,27 @@ module ulu_rf_64x64 (
   output logic [63:0] rdata
 );
 
+  // each clock pin is charged on every edge, so each runs only on its own access
+  logic write_clk;
+  logic read_clk;
+
+  ulu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  ulu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

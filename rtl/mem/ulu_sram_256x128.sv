@@ -1,5 +1,6 @@
 module ulu_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +8,18 @@ module ulu_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  // the macro's clock pin is charged on every edge, so it runs only on an access
+  logic macro_clk;
+
+  ulu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -196,6 +196,7 @@ module leduc_ulu #(
   // ingress
   ulu_ingress u_ingress (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .rst_n            (rst_ingress),
     .rst_port_n       (rst_core),
     .fab_req_valid    (fab_req_valid),
@@ -279,6 +280,7 @@ module leduc_ulu #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_tracker_media (
     .clk                (clk_core),
+    .scan_en            (scan_en),
     .rst_n              (rst_core),
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),

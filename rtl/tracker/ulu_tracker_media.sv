@@ -2,6 +2,7 @@ module ulu_tracker_media #(
   parameter int TRACKER_DEPTH = 32
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         alloc_valid,
@@ -148,13 +149,14 @@ module ulu_tracker_media #(
   end
 
   ulu_rf_128x64 u_payload (
-    .clk   (clk),
-    .wen   (pay_wen),
-    .waddr (pay_waddr),
-    .wdata (pay_wdata),
-    .ren   (look_ren),
-    .raddr (look_addr),
-    .rdata (pay_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (pay_wen),
+    .waddr   (pay_waddr),
+    .wdata   (pay_wdata),
+    .ren     (look_ren),
+    .raddr   (look_addr),
+    .rdata   (pay_rdata)
   );
 
   // old-line read requests, straight to the port when nothing is queued
