@@ -27,6 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout >> $report_dir/summary
 report_checks -path_delay max -group_path_count 40 -format end > $report_dir/setup_ends.txt
 report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/hold_ends.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths.txt
 
 # one line a path: slack, arrival and levels of logic
 set channel [open $report_dir/setup_levels.txt w]

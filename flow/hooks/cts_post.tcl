@@ -21,13 +21,15 @@ proc tree_leaves {net} {
 # Each macro clock pin joins the leaf of its own clock's tree whose buffer is
 # nearest to the pin, so that the macro is clocked like the flops around it.
 # It hangs on a buffer of its own beside the pin, fed from the net that feeds
-# that leaf, so the macro's clock arrives with the leaf's flops. A macro clock
-# pin added straight to a leaf pushed that leaf's slew past the Liberty limit,
+# that leaf, so the macro's clock arrives with the leaf's flops. A macro with
+# a clock gate has the gate in front of the buffer, because the gate alone
+# drove the pin's 25 fF about 60 ps later than the buffer. A macro clock pin
+# added straight to a leaf pushed that leaf's slew past the Liberty limit,
 # and a buffer behind the leaf clocked the macro 70 ps late.
 set macro_clock_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set macro_clock_index 0
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin net_name
+  lassign $entry inst_name pin net_name gate_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   set leaves [tree_leaves [$block findNet $net_name]]
@@ -48,20 +50,31 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  set name macro_clock_buffer_$macro_clock_index
-  incr macro_clock_index
-  set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
   set feed $best
   set leaf_driver [$best getFirstOutput]
   if {$leaf_driver ne "NULL" && [string match clkbuf* [[$leaf_driver getInst] getName]]} {
     set feed [[[$leaf_driver getInst] findITerm A] getNet]
   }
-  [$buffer findITerm A] connect $feed
+  set name macro_clock_buffer_$macro_clock_index
+  incr macro_clock_index
+  set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  set buffer_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - 2000}]
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    set gated [$iterm getNet]
+    $iterm disconnect
+    [$gate findITerm CLK] connect $feed
+    [$buffer findITerm A] connect $gated
+    $gate setLocation [expr {[$inst getOrient] eq "MY" ? $buffer_x + 2000 : $buffer_x - 2000}] $y
+    $gate setPlacementStatus PLACED
+  } else {
+    [$buffer findITerm A] connect $feed
+  }
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  $buffer setLocation [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - 2000}] $y
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
 }
 puts "clock tree: [llength $::macro_clock_pins] macro clock pins on the register tree, each through its own buffer"
@@ -120,15 +133,20 @@ foreach inst [$block getInsts] {
 # Each macro clock moves up its tree until its inputs meet hold by the
 # repair's margin, as far as their setup keeps the repair's margin, so that
 # the skew and not delay chains holds the inputs. The read paths gain what
-# the inputs give up.
+# the inputs give up, and a macro's gate enable loses it as the inputs do.
 proc tap_arrival {net side} {
   get_property [get_pins -of_objects [get_nets [list [$net getName]]] -filter "direction == output"] arrival_${side}_rise
 }
 set moved 0
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin
+  lassign $entry inst_name pin net_name gate_name
   set inst [$block findInst $inst_name]
   set buffer [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+  set clock_input A
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    set clock_input CLK
+  }
   set prefix [expr {$pin eq "clk" ? "" : [string index $pin 0]}]
   set hold inf
   set setup inf
@@ -140,7 +158,10 @@ foreach entry $::macro_clock_pins {
     set hold [expr {min($hold, [get_property $sta_pin slack_min])}]
     set setup [expr {min($setup, [get_property $sta_pin slack_max])}]
   }
-  set taps [list [[$buffer findITerm A] getNet]]
+  if {$gate_name ne ""} {
+    set setup [expr {min($setup, [get_property [get_pins [list $gate_name/ENA]] slack_max])}]
+  }
+  set taps [list [[$buffer findITerm $clock_input] getNet]]
   while 1 {
     set driver [[lindex $taps end] getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
@@ -169,8 +190,8 @@ foreach entry $::macro_clock_pins {
   }
   if {$chosen > 0} {
     set tap [lindex $taps $chosen]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
+    [$buffer findITerm $clock_input] disconnect
+    [$buffer findITerm $clock_input] connect $tap
     incr moved
   }
   puts [format "clock tree: %s/%s hold %.1f setup %.1f ps, tap %d of %d levels up (%s)" \
