@@ -33,7 +33,7 @@ Each row is a case worked through the specification that failed, with the change
      - pipeline model, fences
    * - Clock-gated tracker flops with their enable low through reset keep a stale valid entry, which holds a later write to that line for ever.
      - high
-     - Every functional clock gate's enable includes the synchronized reset, and the minimum reset length covers one gated edge.
+     - The enable of every gate of flops with a synchronous reset includes the synchronized reset, and the minimum reset length covers one gated edge.
      - resets
    * - A core reset alone, with the fabric and memory controller still live, lets unused credits overflow the ingress queue and a stale persist completion free a new entry.
      - high
@@ -119,3 +119,47 @@ Each row is a case worked through the specification that failed, with the change
      - low
      - None at the built depth of 32. A core reset clears the ring with the rest of the block, and the memory channel resets with it (interface document, Resets), so no completion from before the reset reaches the ring.
      - workload, resets
+   * - The clock gating text said the macro gates leave the reset out because an edge in reset would access the macro, while it also said a macro does nothing on an edge without an access (clock-gating review).
+     - low
+     - The text now gives the reason that holds: every access register resets to 0, so a macro sees no edge in reset, and a macro has no state that a reset clears.
+     - resets, four-state simulation
+   * - One gate a port of a register file needs a clock pin a port, which the specification did not state (clock-gating review).
+     - low
+     - Both register files have ``wclk`` and ``rclk``, each with its own gate, and the specification says so.
+     - workload (payload and flush-order queue traffic), sign-off gate-level simulation
+   * - A read and a write of one register-file address in one edge, on two gated clocks of different delay, return what the first edge decides (clock-gating review).
+     - low
+     - None. The two pins had their own buffers and taps before the gating, so the case is not new. The macro's model returns the old word. No assertion shows that the design never does both in one edge, which is listed as a weakness in the verification document.
+     - none
+   * - A wide register with two updates (a load and a later clear or stamp) gated on its main load alone would lose the second update, so a fence would never complete or a slot never be freed (clock-gating review).
+     - high
+     - Registers with two updates are gated on the OR of both with the data selected (busy maps, lookup result stamps) or stay ungated (fence wait vectors keep their own per-slot gates, entry flags, counters and state). Every gated register loads on exactly its old condition.
+     - fences, late_persist, header_lines, workload
+   * - A gate's reset term taken from another reset copy than its flops' reset would leave the gate open in the first cycle after release (clock-gating review).
+     - medium
+     - Every reset term in a gate enable is the ``rst_n`` of the module that holds the gated flops, the same net as their reset.
+     - resets
+   * - Gates with an unknown enable at power-up pass an unknown clock, and flops without reset could leave control outputs unknown (clock-gating review).
+     - medium
+     - Every gate of control state has the reset in its enable. Flops without reset hold data only, as before the gating.
+     - four-state simulation, resets
+   * - A gate whose enable comes from the other clock domain could make a runt clock for every flop behind it (clock-gating review).
+     - high
+     - Every enable is from its own domain: the register front end's gate is enabled from its own state and ``reg_req`` on ``clk_reg``, and the core's gates from core state. The crossing's data registers load only while the other side holds them.
+     - sign-off crossings check, registers, resets
+   * - The write port's text said ``mc_wr_ready`` drives only the gates and the valid flop, which left ``mc_wr_last`` out of the count (clock-gating review).
+     - low
+     - The text names the ``mc_wr_last`` flop, which loads on the beat pop without a gate.
+     - backpressure
+   * - With every gate open in shift, all 35 macros are clocked with the random access values of the pin-channel scan flops (clock-gating review).
+     - low
+     - None. The macros were clocked on every edge before the gating, so shift behaves as before. Macro contents after a scan test are undefined, and the region-table sweep after a core reset clears the table.
+     - scan-shift simulation
+   * - Macro clocks through a gate arrive later than the flops that drive the SRAM inputs, which need about 50 ps of hold, and the gate's enable is checked earlier than the macro's own access setup (clock-gating review).
+     - high
+     - Each macro gate feeds the macro through the pin buffer, and the gate's clock pin moves up the register tree until the inputs meet hold, as far as the setup of the inputs and of the gate's enable allows.
+     - sign-off slack at SS, TT and FF in both modes
+   * - Skew between gated and ungated flops (the match path's launch registers, port registers behind gates, paths between gated and ungated groups) costs setup and hold, and the clock insertion delays that integration must know change (clock-gating review).
+     - medium
+     - Judged at the clock-tree stage and closed by the flow and the timing ECO. The integration notes give the insertion delays of the release layout.
+     - sign-off slack, clocks and port-skew checks

@@ -26,7 +26,9 @@ Clocks, resets and modes
 
 Each reset port feeds a two-flop synchronizer (``ulu_reset_sync``) in its own domain, whose output is the domain's synchronous reset. Assertion as well as release is synchronous. An asynchronous assertion would reach the D inputs of the synchronously reset flops at different times, and a completion register loading in that cycle could capture a valid bit with a partly cleared tag. Every other flop resets synchronously, because the kit's scan flops have no asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the port drives the internal reset directly.
 
-Every functional clock gate's enable includes the synchronized reset, so gated flops see at least one edge while reset is held. The minimum reset lengths in the interface document cover the synchronizer, that gated edge and the synchronizers of the register crossing.
+Clock gates (``ulu_clock_gate``) clock every macro port and every wide register that loads under one enable, so these see an edge only when they load. Each macro clock pin has its own gate in its wrapper, enabled by the access of its port (``ce`` of an SRAM on ``clk``, ``wen`` on a register file's ``wclk`` and ``ren`` on its ``rclk``), because the macro's clock pin draws its energy on every edge whether or not the macro is selected. Every macro input, the access included, comes from a register in the macro's pin channel, so the gate's enable comes straight from a flop. A macro does nothing and holds its read data on an edge without an access, so a gated edge changes nothing that the design reads. Register gates cover entries and fields of at least about eight flops, and the enable of each is the load that the register had before. Every gate takes ``scan_en`` as its test enable, so every flop and every macro is clocked while shifting.
+
+The enable of a gate whose flops have a synchronous reset includes the synchronized reset, so those flops see at least one edge while reset is held. Gates of flops without a reset leave the reset out, because those flops held their value through reset before they were gated and an edge in reset would load them. The macro gates leave it out too. Every access register resets to 0, so a macro sees no edge while reset is held, and a macro has no state that a reset clears. The minimum reset lengths in the interface document cover the synchronizer, that gated edge and the synchronizers of the register crossing.
 
 Core reset alone clears the tracker, the fence slots, the ingress queue and the core half of the register crossing. The front end then sees the crossing's acknowledge low and reissues its request, which the core performs after the reset. Register reset alone clears the front end only. The core completes any access that it had already seen and drops its acknowledge when the front end's request falls.
 
@@ -263,7 +265,7 @@ Epoch. Each fence slot keeps a tail bit and a predecessor slot for its region, a
 
 Media side. The payload word holds the epoch (bits 31:0), sequence bits 19:0 (51:32), the write-data slot (60:52) and the persistent bit (61). The log buffer's bank is the slot's bits 1:0 and its row bits 9:2. The write-data buffer's bank is the slot's bit 0 and its row bits 8:1, and bytes 0 to 31 are lanes 0 and 1. An old-data line is queued at its first beat, and its second beat waits until the last read beat has been written. A header lane counts as filled one cycle after its record's last beat, which keeps a header read behind its lane's write. Header lines are queued in ring order, and a lane opens only while fewer than 48 lines lie between the flush pointer and the open line, so lane state is kept for 64 lines. A header line stays busy until its persist completion, so a header tag is never in flight twice. A log slot is busy until its old-data line has been read out, and a write-data slot is returned once its new line has been read out. Each record reserves a record-queue slot, and one more for its header line when it takes lane 0. The flush-order queues are bypassed when empty. The ring's ready pipeline samples the slot group, header lines and window of the current number, judges that number and the two after it one cycle later, and marks the next number ready after counting the takes since the sample, so persistent writes can take numbers every second cycle. A number beyond the sampled groups is judged not ready and is sampled again. A close by the idle timer rounds the number up, and the pipeline is refilled before the next take. The timer cannot expire in a cycle with a take, since a take restarts its count, and ready falls in the cycle after an expiry, so a close never meets a take. For up to three cycles after a close the log-full flag still holds its judgment of a number at most three below the current one, and the head's check of a held write in those cycles is covered by the margin of the log-full test (33 writes of four numbers and three lanes, 135 of the 136 numbers at 32 entries). ``LOG_RECLAIM`` reaches the test one to three cycles after it is written, so an advance can only reject a write early. The log-full flag is judged the same way in every cycle, so it is exact for the number that an allocation takes. The write port alternates between the two queues, a writer wins every SRAM conflict and the read is retried, and the base addresses of the log areas are added on the way to the port. The CRC is computed as a constant term, a header term and one 256-input XOR tree used for both beats, with the first beat's term moved on by 256 bits, over three stages.
 
-Resets. Each unit takes its own registered copy of the synchronized core reset, one cycle later, to keep the reset tree small. The port flops (``fab_req_credit``, ``fab_cpl_valid``, ``mc_wr_valid``), the media side of the tracker and the core half of the register crossing stay on the synchronizer's output, so the ports go quiet within three edges of ``rst_core_n`` falling. In ``test_mode`` the copies are bypassed. The write port's 344 data, address, strobe and tag flops are behind ten clock gates whose enable is the beat load, so ``mc_wr_ready`` drives only the gates and the valid flop.
+Resets. Each unit takes its own registered copy of the synchronized core reset, one cycle later, to keep the reset tree small. The port flops (``fab_req_credit``, ``fab_cpl_valid``, ``mc_wr_valid``), the media side of the tracker and the core half of the register crossing stay on the synchronizer's output, so the ports go quiet within three edges of ``rst_core_n`` falling. In ``test_mode`` the copies are bypassed. The write port's 344 data, address, strobe and tag flops are behind ten clock gates whose enable is the beat load, so ``mc_wr_ready`` drives only the gates, the valid flop and the ``mc_wr_last`` flop.
 
 RTL freeze
 ----------

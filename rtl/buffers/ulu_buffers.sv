@@ -81,6 +81,7 @@ module ulu_buffers (
 
   ulu_buffers_ring u_ring (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .log_size_log2   (log_size_log2),
     .log_reclaim     (log_reclaim),

@@ -21,6 +21,8 @@ module ulu_buffers_queue (
   logic [63:0] rdata;
 
   logic [5:0]  write_ptr;
+  logic        write_load;
+  logic        write_clk;
   logic [6:0]  stored;
   logic [6:0]  stored_kept;
   logic [6:0]  stored_fetched;
@@ -46,22 +48,29 @@ module ulu_buffers_queue (
   assign direct = push_valid && !wen && (stored == 7'd0) && !ren && !fetch_s1 && (slot_count != 2'd3);
 
   // write side
+  assign write_load = push_valid && !direct;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wen       <= 1'b0;
       write_ptr <= '0;
     end else begin
-      wen <= push_valid && !direct;
-      if (push_valid && !direct)
+      wen <= write_load;
+      if (write_load)
         write_ptr <= write_ptr + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid && !direct) begin
-      waddr <= write_ptr;
-      wdata <= push_data;
-    end
+  ulu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    waddr <= write_ptr;
+    wdata <= push_data;
   end
 
   ulu_rf_64x64 u_rf (

@@ -1,5 +1,6 @@
 module ulu_buffers_ring (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic [4:0]  log_size_log2,
@@ -38,6 +39,13 @@ module ulu_buffers_ring (
   logic [3:0]    lane_taken  [64];
   logic [3:0]    lane_filled [64];
   logic [19:2]   flush_ptr;
+  logic [31:0]   slot_low_take;
+  logic [31:0]   slot_low_free;
+  logic [31:0]   line_low_take;
+  logic [31:0]   line_low_free;
+  logic [15:0]   lane_low_take;
+  logic [15:0]   lane_low_fill;
+  logic [15:0]   lane_low_open;
 
   logic [7:0]    idle_count;
   logic [7:0]    idle_limit;
@@ -137,41 +145,94 @@ module ulu_buffers_ring (
                          - 7'(record_pop);
   end
 
-  // busy log slots and header lines
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_busy <= '0;
-      line_busy <= '0;
-    end else begin
-      if (seq_take)
-        slot_busy[seq[9:0]] <= 1'b1;
-      if (slot_done_valid)
-        slot_busy[slot_done_slot] <= 1'b0;
-      if (seq_take && seq[1:0] == 2'd0)
-        line_busy[seq[9:2]] <= 1'b1;
-      if (hdr_pc_valid)
-        line_busy[hdr_pc_line] <= 1'b0;
+  // The bit maps are kept in groups of 32 flops, each behind its own clock
+  // gate. A group hit and a one-hot of the low index bits pick the bits to set
+  // or clear, and the rest of the group holds through the edge.
+  assign slot_low_take = 32'd1 << seq[4:0];
+  assign slot_low_free = (32'd1 << slot_done_slot[4:0]) | {32{!rst_n}};
+  assign line_low_take = 32'd1 << seq[6:2];
+  assign line_low_free = (32'd1 << hdr_pc_line[4:0]) | {32{!rst_n}};
+  assign lane_low_take = 16'd1 << seq[3:0];
+  assign lane_low_fill = 16'd1 << fill_seq[3:0];
+  assign lane_low_open = (seq[1:0] == 2'd0) ? 16'(16'hF << {seq[3:2], 2'b00}) : 16'd0;
+
+  // busy log slots, a free wins over a take
+  for (genvar g = 0; g < 32; g++) begin : g_slot
+    logic        group_take;
+    logic        group_free;
+    logic        group_clk;
+    logic [31:0] busy;
+
+    assign group_take = seq_take && seq[9:5] == 5'(g);
+    assign group_free = (slot_done_valid && slot_done_slot[9:5] == 5'(g)) || !rst_n;
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_take || group_free),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      busy <= ~({32{group_free}} & slot_low_free) & (busy | ({32{group_take}} & slot_low_take));
     end
+
+    assign slot_busy[32 * g +: 32] = busy;
   end
 
-  // lanes of the last 64 header lines
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 64; i++) begin
-        lane_taken[i]  <= '0;
-        lane_filled[i] <= '0;
-      end
-    end else begin
-      if (seq_take) begin
-        if (seq[1:0] == 2'd0) begin
-          lane_taken[seq[7:2]]  <= 4'b0001;
-          lane_filled[seq[7:2]] <= 4'b0000;
-        end else begin
-          lane_taken[seq[7:2]][seq[1:0]] <= 1'b1;
-        end
-      end
-      if (fill_valid)
-        lane_filled[fill_seq[7:2]][fill_seq[1:0]] <= 1'b1;
+  // busy header lines, a persist wins over a take
+  for (genvar g = 0; g < 8; g++) begin : g_line
+    logic        group_take;
+    logic        group_free;
+    logic        group_clk;
+    logic [31:0] busy;
+
+    assign group_take = seq_take && seq[1:0] == 2'd0 && seq[9:7] == 3'(g);
+    assign group_free = (hdr_pc_valid && hdr_pc_line[7:5] == 3'(g)) || !rst_n;
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_take || group_free),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      busy <= ~({32{group_free}} & line_low_free) & (busy | ({32{group_take}} & line_low_take));
+    end
+
+    assign line_busy[32 * g +: 32] = busy;
+  end
+
+  // lanes of the last 64 header lines, four lines to a group. Lane 0 opens
+  // its line and clears the rest, and a fill in the same cycle still counts.
+  for (genvar g = 0; g < 16; g++) begin : g_lane
+    logic        group_take;
+    logic        group_fill;
+    logic        group_clk;
+    logic [15:0] taken;
+    logic [15:0] filled;
+    logic [15:0] cleared;
+
+    assign group_take = seq_take && seq[7:4] == 4'(g);
+    assign group_fill = fill_valid && fill_seq[7:4] == 4'(g);
+    assign cleared    = {16{group_take}} & lane_low_open;
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_take || group_fill || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      taken  <= {16{rst_n}} & ((taken & ~cleared) | ({16{group_take}} & lane_low_take));
+      filled <= {16{rst_n}} & ((filled & ~cleared) | ({16{group_fill}} & lane_low_fill));
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      assign lane_taken[4 * g + k]  = taken[4 * k +: 4];
+      assign lane_filled[4 * g + k] = filled[4 * k +: 4];
     end
   end
 

@@ -227,12 +227,44 @@ module ulu_buffers_sched (
     for (int g = 0; g < 4; g++)
       wd_addr[g] <= (wd_wr_valid && (wd_wr_slot[0] == g[1]) && (wd_wr_half == g[0]))
                     ? wd_wr_slot[8:1] : cur_wd_slot[8:1];
-    if (old_beat_valid)
-      log_wdata <= old_beat_data;
-    if (hdr_valid)
-      hdr_wdata <= hdr_data;
-    if (wd_wr_valid)
-      wd_wdata <= wd_wr_data;
+  end
+
+  // macro write data
+  logic log_data_clk;
+  logic hdr_data_clk;
+  logic wd_data_clk;
+
+  ulu_clock_gate u_log_data_gate (
+    .clk         (clk),
+    .enable      (old_beat_valid),
+    .test_enable (scan_en),
+    .gclk        (log_data_clk)
+  );
+
+  ulu_clock_gate u_hdr_data_gate (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gclk        (hdr_data_clk)
+  );
+
+  ulu_clock_gate u_wd_data_gate (
+    .clk         (clk),
+    .enable      (wd_wr_valid),
+    .test_enable (scan_en),
+    .gclk        (wd_data_clk)
+  );
+
+  always_ff @(posedge log_data_clk) begin
+    log_wdata <= old_beat_data;
+  end
+
+  always_ff @(posedge hdr_data_clk) begin
+    hdr_wdata <= hdr_data;
+  end
+
+  always_ff @(posedge wd_data_clk) begin
+    wd_wdata <= wd_wr_data;
   end
 
   // log buffer: bank = slot[1:0], lanes 0-1 hold bytes 0-31
@@ -356,14 +388,37 @@ module ulu_buffers_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m2_valid) begin
-      beat_data[beat_wr_ptr]  <= read_data;
-      beat_line[beat_wr_ptr]  <= m2_address;
-      beat_tag[beat_wr_ptr]   <= m2_tag;
-      beat_lanes[beat_wr_ptr] <= m2_lanes;
-      beat_last[beat_wr_ptr]  <= m2_last;
+  for (genvar b = 0; b < 4; b++) begin : g_beat
+    logic         entry_load;
+    logic         entry_clk;
+    logic [255:0] data;
+    logic [33:0]  line;
+    logic [15:0]  tag;
+    logic [1:0]   lanes;
+    logic         last;
+
+    assign entry_load = m2_valid && (beat_wr_ptr == 2'(b));
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data  <= read_data;
+      line  <= m2_address;
+      tag   <= m2_tag;
+      lanes <= m2_lanes;
+      last  <= m2_last;
     end
+
+    assign beat_data[b]  = data;
+    assign beat_line[b]  = line;
+    assign beat_tag[b]   = tag;
+    assign beat_lanes[b] = lanes;
+    assign beat_last[b]  = last;
   end
 
   // write port, valid on the undelayed reset

@@ -242,22 +242,34 @@ module ulu_epoch #(
       .gclk        (slot_clk)
     );
 
+    // fence fields and their gate have no reset, so the fields hold through one
+    logic fence_clk;
+
+    ulu_clock_gate u_fence_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gclk        (fence_clk)
+    );
+
     logic [4:0]       pred;
     logic [9:0]       region;
     logic [31:0]      epoch;
     logic [15:0]      tag;
     logic [DEPTH-1:0] wait_vector;
 
+    always_ff @(posedge fence_clk) begin
+      pred   <= region_tail_slot;
+      region <= fence_region;
+      epoch  <= fence_epoch;
+      tag    <= fence_tag;
+    end
+
     always_ff @(posedge slot_clk) begin
-      if (slot_load[s]) begin
-        pred        <= region_tail_slot;
-        region      <= fence_region;
-        epoch       <= fence_epoch;
-        tag         <= fence_tag;
+      if (slot_load[s])
         wait_vector <= fence_wait;
-      end else begin
+      else
         wait_vector <= wait_vector & ~free_onehot;
-      end
     end
 
     assign slot_pred[s]   = pred;
@@ -290,9 +302,22 @@ module ulu_epoch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (err_valid)
-      error_queue[error_write_ptr] <= {err_tag, err_region, err_kind};
+  for (genvar e = 0; e < 4; e++) begin : g_error
+    logic error_clk;
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (err_valid && error_write_ptr == 2'(e)),
+      .test_enable (scan_en),
+      .gclk        (error_clk)
+    );
+
+    logic [29:0] entry;
+
+    always_ff @(posedge error_clk)
+      entry <= {err_tag, err_region, err_kind};
+
+    assign error_queue[e] = entry;
   end
 
   // completion register
@@ -328,11 +353,20 @@ module ulu_epoch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic completion_clk;
+
+  ulu_clock_gate u_completion_gate (
+    .clk         (clk),
+    .enable      (grant_drain || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
     if (!rst_n) begin
       fab_cpl_data[63:16] <= '0;
       fab_cpl_data[13:0]  <= '0;
-    end else if (grant_drain) begin
+    end else begin
       fab_cpl_data[63:16] <= grant_data[63:16];
       fab_cpl_data[13:0]  <= grant_data[13:0];
     end

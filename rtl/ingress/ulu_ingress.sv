@@ -132,6 +132,7 @@ module ulu_ingress (
 
   ulu_ingress_freelist u_freelist (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .take         (good_write),
     .slot_valid   (slot_valid),
@@ -149,6 +150,7 @@ module ulu_ingress (
 
   ulu_ingress_queue u_queue (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .push         (first_beat),
     .push_entry   ({new_kind, link_hdr[63:30], link_hdr[23:8], free_slot}),

@@ -2,6 +2,7 @@ module ulu_ingress_freelist #(
   parameter int PREFETCH = 16
 ) (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       rst_n,
 
   input  logic       take,
@@ -17,6 +18,7 @@ module ulu_ingress_freelist #(
   localparam int COUNT_BITS = $clog2(PREFETCH + 1);
 
   logic [511:0]          busy;
+  logic [511:0]          busy_next;
   logic [5:0]            scan_group;
   logic                  scan_issue;
 
@@ -77,17 +79,40 @@ module ulu_ingress_freelist #(
   assign found_slot = {s2_group, found_index};
 
   // busy bitmap
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= '0;
-    end else begin
-      if (free_a_valid)
-        busy[free_a_slot] <= 1'b0;
-      if (free_b_valid)
-        busy[free_b_slot] <= 1'b0;
-      if (found)
-        busy[found_slot] <= 1'b1;
-    end
+  always_comb begin
+    busy_next = busy;
+    if (free_a_valid)
+      busy_next[free_a_slot] = 1'b0;
+    if (free_b_valid)
+      busy_next[free_b_slot] = 1'b0;
+    if (found)
+      busy_next[found_slot] = 1'b1;
+    if (!rst_n)
+      busy_next = '0;
+  end
+
+  // One gate covers sixteen slots, because the clock tree builder can leave a
+  // gated clock of ten flops or fewer without a tree.
+  for (genvar g = 0; g < 32; g++) begin : g_busy
+    logic        group_enable;
+    logic        group_clk;
+    logic [15:0] bits;
+
+    assign group_enable = (free_a_valid && free_a_slot[8:4] == 5'(g))
+                       || (free_b_valid && free_b_slot[8:4] == 5'(g))
+                       || (found && s2_group[5:1] == 5'(g)) || !rst_n;
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk)
+      bits <= busy_next[16 * g +: 16];
+
+    assign busy[16 * g +: 16] = bits;
   end
 
   // prefetched slots, head at entry 0
@@ -102,13 +127,36 @@ module ulu_ingress_freelist #(
       fifo_count <= fifo_after_take + COUNT_BITS'(found);
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PREFETCH; i++) begin
-      if (found && fifo_after_take == COUNT_BITS'(i))
-        fifo[i] <= found_slot;
-      else if (take && i < PREFETCH - 1)
-        fifo[i] <= fifo[i+1];
+  // The entries have no reset, so their gates have no reset term and an entry
+  // holds through reset.
+  for (genvar i = 0; i < PREFETCH; i++) begin : g_fifo
+    logic       fill;
+    logic       entry_enable;
+    logic       entry_clk;
+    logic [8:0] value;
+
+    assign fill = found && fifo_after_take == COUNT_BITS'(i);
+
+    if (i == PREFETCH - 1) begin : g_last
+      assign entry_enable = fill;
+
+      always_ff @(posedge entry_clk)
+        value <= found_slot;
+    end else begin : g_inner
+      assign entry_enable = fill || take;
+
+      always_ff @(posedge entry_clk)
+        value <= fill ? found_slot : fifo[i+1];
     end
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    assign fifo[i] = value;
   end
 
   property p_never_dry;

@@ -289,23 +289,61 @@ module ulu_ingress_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (req_pop && result_write == 2'(i)) begin
-        result_kind[i]       <= req_kind;
-        result_line[i]       <= req_line;
-        result_tag[i]        <= req_tag;
-        result_slot[i]       <= req_slot;
-        result_epoch[i]      <= '0;
-        result_persistent[i] <= 1'b0;
-      end else if (st4_valid && st4_index == 2'(i)) begin
-        result_epoch[i]      <= st4_epoch;
-        result_persistent[i] <= st4_persistent;
-      end
+  // The result and head registers have no reset, so their gates have no reset
+  // term and the registers hold through reset.
+  for (genvar i = 0; i < 4; i++) begin : g_result
+    logic        fill;
+    logic        stamp;
+    logic        request_clk;
+    logic        stamp_clk;
+    logic [1:0]  kind;
+    logic [33:0] line;
+    logic [15:0] tag;
+    logic [8:0]  slot;
+    logic [31:0] epoch;
+    logic        persistent;
+
+    assign fill  = req_pop && result_write == 2'(i);
+    assign stamp = st4_valid && st4_index == 2'(i);
+
+    ulu_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (fill),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    ulu_clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (fill || stamp),
+      .test_enable (scan_en),
+      .gclk        (stamp_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      kind <= req_kind;
+      line <= req_line;
+      tag  <= req_tag;
+      slot <= req_slot;
     end
+
+    // a new request clears the stamp
+    always_ff @(posedge stamp_clk) begin
+      epoch      <= fill ? '0 : st4_epoch;
+      persistent <= !fill && st4_persistent;
+    end
+
+    assign result_kind[i]       = kind;
+    assign result_line[i]       = line;
+    assign result_tag[i]        = tag;
+    assign result_slot[i]       = slot;
+    assign result_epoch[i]      = epoch;
+    assign result_persistent[i] = persistent;
   end
 
   // head register
+  logic head_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       head_valid <= 1'b0;
@@ -315,15 +353,20 @@ module ulu_ingress_lookup (
       head_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_kind       <= result_kind[result_read];
-      head_line       <= result_line[result_read];
-      head_epoch      <= result_epoch[result_read];
-      head_persistent <= result_persistent[result_read];
-      head_wdata_slot <= result_slot[result_read];
-      head_tag        <= result_tag[result_read];
-    end
+  ulu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_kind       <= result_kind[result_read];
+    head_line       <= result_line[result_read];
+    head_epoch      <= result_epoch[result_read];
+    head_persistent <= result_persistent[result_read];
+    head_wdata_slot <= result_slot[result_read];
+    head_tag        <= result_tag[result_read];
   end
 
   // lookups enter two cycles apart

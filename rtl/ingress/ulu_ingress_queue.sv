@@ -3,6 +3,7 @@ module ulu_ingress_queue #(
   parameter int DEPTH = 32
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   input  logic             push,
@@ -31,39 +32,54 @@ module ulu_ingress_queue #(
       count <= count_after_pop + {5'd0, push};
   end
 
-  // shift towards entry 0, load behind the last
+  // Shift towards entry 0, load behind the last. A patch rewrites the kind
+  // alone, so the kind keeps its load enable and the rest of the entry is gated
+  // by the load or shift. The entries have no reset, so the gates have no reset
+  // term and an entry holds through reset.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             load;
     logic             patch;
     logic             shift;
-    logic [WIDTH-1:0] shifted;
-    logic [WIDTH-1:0] next;
-    logic [WIDTH-1:0] value;
+    logic             body_clk;
+    logic [WIDTH-1:0] behind;
+    logic [WIDTH-3:0] body_next;
+    logic [1:0]       kind;
+    logic [WIDTH-3:0] body;
 
     assign load  = push && (count_after_pop == 6'(i));
     assign patch = patch_last && (count_after_pop == 6'(i + 1));
-    assign shift = pop && (count > 6'(i));
 
+    // a pop leaves the last entry as it is
     if (i == DEPTH - 1) begin : g_last
-      assign shifted = entry[i];
+      assign shift     = 1'b0;
+      assign behind    = entry[i];
+      assign body_next = push_entry[WIDTH-3:0];
     end else begin : g_inner
-      assign shifted = pop ? entry[i+1] : entry[i];
-    end
-
-    always_comb begin
-      next = shifted;
-      if (patch)
-        next[WIDTH-1 -: 2] = patch_kind;
-      if (load)
-        next = push_entry;
+      assign shift     = pop && (count > 6'(i));
+      assign behind    = entry[i+1];
+      assign body_next = load ? push_entry[WIDTH-3:0] : behind[WIDTH-3:0];
     end
 
     always_ff @(posedge clk) begin
-      if (load || patch || shift)
-        value <= next;
+      if (load)
+        kind <= push_entry[WIDTH-1 -: 2];
+      else if (patch)
+        kind <= patch_kind;
+      else if (shift)
+        kind <= behind[WIDTH-1 -: 2];
     end
 
-    assign entry[i] = value;
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || shift),
+      .test_enable (scan_en),
+      .gclk        (body_clk)
+    );
+
+    always_ff @(posedge body_clk)
+      body <= body_next;
+
+    assign entry[i] = {kind, body};
   end
 
   property p_no_overflow;

@@ -1,5 +1,6 @@
 module ulu_record (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         old_beat_valid,
@@ -145,11 +146,19 @@ module ulu_record (
         shifted = shifted ^ SHIFT_COLUMNS[m*32 +: 32];
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid && !s2_last) begin
-      first_crc    <= shifted ^ s2_header_term ^ CONSTANT;
-      first_header <= s2_header;
-    end
+  // first beat and header, held for the last beat
+  logic first_clk;
+
+  ulu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (s2_valid && !s2_last),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_crc    <= shifted ^ s2_header_term ^ CONSTANT;
+    first_header <= s2_header;
   end
 
   always_ff @(posedge clk) begin
@@ -159,11 +168,19 @@ module ulu_record (
       hdr_valid <= s2_valid && s2_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid && s2_last) begin
-      hdr_data <= {first_crc ^ s2_beat_term, first_header};
-      hdr_seq  <= first_header[85:76];
-    end
+  // completed record
+  logic record_clk;
+
+  ulu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (s2_valid && s2_last),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    hdr_data <= {first_crc ^ s2_beat_term, first_header};
+    hdr_seq  <= first_header[85:76];
   end
 
 endmodule

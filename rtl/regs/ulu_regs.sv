@@ -2,6 +2,7 @@ module ulu_regs #(
   parameter int TRACKER_DEPTH = 32
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        clk_reg,
   input  logic        rst_reg_n_sync,
@@ -48,6 +49,7 @@ module ulu_regs #(
 
   ulu_regs_front u_front (
     .clk         (clk_reg),
+    .scan_en     (scan_en),
     .rst_n       (rst_reg_n_sync),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -82,6 +84,7 @@ module ulu_regs #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_core (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .cross_req       (core_req),
     .cross_write     (front_write),

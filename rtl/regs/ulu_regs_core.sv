@@ -2,6 +2,7 @@ module ulu_regs_core #(
   parameter int TRACKER_DEPTH = 32
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        cross_req,
@@ -88,12 +89,14 @@ module ulu_regs_core #(
   logic [4:0]  size_written;
 
   logic        do_write;
+  logic        table_read;
   logic [31:0] read_value;
 
-  assign do_write = (state == EXECUTE) && access_write;
-  assign finish   = ((state == EXECUTE) && !(access_write && select[REG_REGION_CMD]
-                                             && (access_wdata == 32'd1 || access_wdata == 32'd2)))
-                 || ((state == TABLE) && tbl_done);
+  assign do_write   = (state == EXECUTE) && access_write;
+  assign table_read = (state == TABLE) && tbl_done && !tbl_write;
+  assign finish     = ((state == EXECUTE) && !(access_write && select[REG_REGION_CMD]
+                                               && (access_wdata == 32'd1 || access_wdata == 32'd2)))
+                   || ((state == TABLE) && tbl_done);
 
   // access sequence
   always_ff @(posedge clk) begin
@@ -155,14 +158,8 @@ module ulu_regs_core #(
       status_core_reset <= 1'b1;
       status_log_full   <= 1'b0;
       status_malformed  <= 1'b0;
-      log_data_base     <= '0;
-      log_hdr_base      <= '0;
       log_size_log2     <= 5'd10;
-      hdr_idle_value    <= 8'd32;
-      region_index      <= '0;
-      region_epoch      <= '0;
       region_flags      <= '0;
-      log_reclaim       <= '0;
     end else begin
       if (do_write && select[REG_CONTROL] && access_wdata[0] && !status_core_reset)
         enable <= 1'b1;
@@ -178,27 +175,107 @@ module ulu_regs_core #(
         status_log_full <= 1'b1;
       if (evt_malformed)
         status_malformed <= 1'b1;
-      if (do_write && select[REG_LOG_DATA_BASE])
-        log_data_base <= access_wdata[23:0];
-      if (do_write && select[REG_LOG_HDR_BASE])
-        log_hdr_base <= access_wdata[23:0];
       if (do_write && select[REG_LOG_SIZE_LOG2])
         log_size_log2 <= size_written;
-      if (do_write && select[REG_HDR_IDLE_CYCLES])
-        hdr_idle_value <= access_wdata[7:0];
-      if (do_write && select[REG_REGION_INDEX])
-        region_index <= access_wdata[9:0];
-      if (do_write && select[REG_REGION_EPOCH])
-        region_epoch <= access_wdata;
       if (do_write && select[REG_REGION_FLAGS])
         region_flags <= access_wdata[1:0];
-      if (do_write && select[REG_LOG_RECLAIM])
-        log_reclaim <= access_wdata;
-      if (state == TABLE && tbl_done && !tbl_write) begin
-        region_epoch <= tbl_rdata[31:0];
+      if (table_read)
         region_flags <= {tbl_rdata[33], tbl_rdata[32]};
-      end
     end
+  end
+
+  // wide registers, each on its own gate
+  logic data_base_clk;
+  logic hdr_base_clk;
+  logic idle_clk;
+  logic index_clk;
+  logic epoch_clk;
+  logic reclaim_clk;
+
+  ulu_clock_gate u_data_base_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_LOG_DATA_BASE]) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (data_base_clk)
+  );
+
+  ulu_clock_gate u_hdr_base_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_LOG_HDR_BASE]) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (hdr_base_clk)
+  );
+
+  ulu_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_HDR_IDLE_CYCLES]) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (idle_clk)
+  );
+
+  ulu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_REGION_INDEX]) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  ulu_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_REGION_EPOCH]) || table_read || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (epoch_clk)
+  );
+
+  ulu_clock_gate u_reclaim_gate (
+    .clk         (clk),
+    .enable      ((do_write && select[REG_LOG_RECLAIM]) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (reclaim_clk)
+  );
+
+  always_ff @(posedge data_base_clk) begin
+    if (!rst_n)
+      log_data_base <= '0;
+    else
+      log_data_base <= access_wdata[23:0];
+  end
+
+  always_ff @(posedge hdr_base_clk) begin
+    if (!rst_n)
+      log_hdr_base <= '0;
+    else
+      log_hdr_base <= access_wdata[23:0];
+  end
+
+  always_ff @(posedge idle_clk) begin
+    if (!rst_n)
+      hdr_idle_value <= 8'd32;
+    else
+      hdr_idle_value <= access_wdata[7:0];
+  end
+
+  always_ff @(posedge index_clk) begin
+    if (!rst_n)
+      region_index <= '0;
+    else
+      region_index <= access_wdata[9:0];
+  end
+
+  always_ff @(posedge epoch_clk) begin
+    if (!rst_n)
+      region_epoch <= '0;
+    else if (table_read)
+      region_epoch <= tbl_rdata[31:0];
+    else
+      region_epoch <= access_wdata;
+  end
+
+  always_ff @(posedge reclaim_clk) begin
+    if (!rst_n)
+      log_reclaim <= '0;
+    else
+      log_reclaim <= access_wdata;
   end
 
   always_comb begin
@@ -224,12 +301,20 @@ module ulu_regs_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      tbl_write  <= (access_wdata[1:0] == 2'd2);
-      tbl_region <= region_index;
-      tbl_wdata  <= {region_flags[1], region_flags[0], region_epoch};
-    end
+  // table command operands and read data load in the same state
+  logic execute_clk;
+
+  ulu_clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (state == EXECUTE),
+    .test_enable (scan_en),
+    .gclk        (execute_clk)
+  );
+
+  always_ff @(posedge execute_clk) begin
+    tbl_write  <= (access_wdata[1:0] == 2'd2);
+    tbl_region <= region_index;
+    tbl_wdata  <= {region_flags[1], region_flags[0], region_epoch};
   end
 
   // counters
@@ -277,11 +362,10 @@ module ulu_regs_core #(
     if (select[REG_ENTRIES_BUSY])    read_value |= {24'd0, entries_busy};
   end
 
-  // held while the acknowledge is up, and kept through a core reset because
-  // the front end can still see an acknowledge raised just before it
-  always_ff @(posedge clk) begin
-    if (state == EXECUTE)
-      cross_rdata <= access_write ? 32'd0 : read_value;
-  end
+  // held while the acknowledge is up, and kept through a core reset (its gate
+  // has no reset term) because the front end can still see an acknowledge
+  // raised just before it
+  always_ff @(posedge execute_clk)
+    cross_rdata <= access_write ? 32'd0 : read_value;
 
 endmodule

@@ -1,5 +1,6 @@
 module ulu_regs_front (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        reg_req,
@@ -45,13 +46,21 @@ module ulu_regs_front (
     in_wdata <= reg_wdata;
   end
 
-  // operands have no reset, so an access the core has already seen keeps them across a register reset
-  always_ff @(posedge clk) begin
-    if ((state == IDLE || state == WAIT_DROP) && in_req) begin
-      cross_write <= in_write;
-      cross_addr  <= in_addr;
-      cross_wdata <= in_wdata;
-    end
+  // operands and their gate have no reset, so an access the core has already
+  // seen keeps them across a register reset
+  logic operand_clk;
+
+  ulu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE || state == WAIT_DROP) && in_req),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    cross_write <= in_write;
+    cross_addr  <= in_addr;
+    cross_wdata <= in_wdata;
   end
 
   // a request taken while the handshake closes after reg_ack waits here

@@ -328,6 +328,7 @@ module leduc_ulu #(
   // record builder
   ulu_record u_record (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (rst_record),
     .old_beat_valid (old_beat_valid),
     .old_beat_last  (old_beat_last),
@@ -419,6 +420,7 @@ module leduc_ulu #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_regs (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (rst_core),
     .clk_reg         (clk_reg),
     .rst_reg_n_sync  (rst_reg),

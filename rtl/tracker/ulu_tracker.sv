@@ -230,6 +230,7 @@ module ulu_tracker #(
   logic wake_pending;
   logic wake_go;
   logic head_alloc;
+  logic head_park;
   logic entry_alloc;
   logic alloc_gap;
 
@@ -246,7 +247,8 @@ module ulu_tracker #(
   assign err_valid   = head_valid && compared && (is_malformed || reject) && err_ready;
   assign fence_valid = head_valid && compared && is_fence && fence_ready;
   assign head_alloc  = head_valid && compared && write_active && free_any_q && port_free && !wake_pending;
-  assign entry_alloc = head_alloc || (head_valid && compared && write_held && free_any_q && park_any_q);
+  assign head_park   = head_valid && compared && write_held && free_any_q && park_any_q;
+  assign entry_alloc = head_alloc || head_park;
   assign head_taken  = err_valid || fence_valid || entry_alloc;
 
   // fence and error outputs
@@ -294,31 +296,25 @@ module ulu_tracker #(
     end
   end
 
-  // entry address groups
-  logic [GROUPS-1:0] group_clk;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic group_enable;
-
-    assign group_enable = (head_valid && compared && is_write && free_index_q[6:3] == 4'(g)) || !rst_n;
-
-    ulu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (group_enable),
-      .test_enable (scan_en),
-      .gclk        (group_clk[g])
-    );
-  end
-
+  // entry address registers
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_enable;
     logic [33:0] line;
     logic [6:0]  pred;
 
-    always_ff @(posedge group_clk[i / 8]) begin
-      if (entry_load[i]) begin
-        line <= head_line;
-        pred <= tail_q;
-      end
+    assign entry_enable = entry_load[i];
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= head_line;
+      pred <= tail_q;
     end
 
     assign entry_line[i] = line;
@@ -360,9 +356,24 @@ module ulu_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wake_push)
-      wake_queue[wake_write_ptr] <= wake_push_entry;
+  for (genvar k = 0; k < 32; k++) begin : g_wake
+    logic       wake_clk;
+    logic       wake_enable;
+    logic [6:0] entry;
+
+    assign wake_enable = wake_push && wake_write_ptr == 5'(k);
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wake_enable),
+      .test_enable (scan_en),
+      .gclk        (wake_clk)
+    );
+
+    always_ff @(posedge wake_clk)
+      entry <= wake_push_entry;
+
+    assign wake_queue[k] = entry;
   end
 
   // wake read stages
@@ -374,6 +385,8 @@ module ulu_tracker #(
   logic [33:0] wake_b_line;
   logic [41:0] wake_b_data;
   logic [41:0] wake_park_data;
+  logic        wake_b_clk;
+  logic        wake_b_enable;
 
   assign wake_pop    = !wake_a_valid && wake_count != '0;
   assign wake_b_load = wake_a_valid && !wake_pending;
@@ -403,20 +416,29 @@ module ulu_tracker #(
   always_ff @(posedge clk) begin
     if (wake_pop)
       wake_a_entry <= wake_queue[wake_read_ptr];
-    if (wake_b_load) begin
-      wake_b_entry <= wake_a_entry;
-      wake_b_line  <= entry_line[wake_a_entry[INDEX_BITS-1:0]];
-      wake_b_data  <= wake_park_data;
-    end
+  end
+
+  assign wake_b_enable = wake_b_load;
+
+  ulu_clock_gate u_wake_gate (
+    .clk         (clk),
+    .enable      (wake_b_enable),
+    .test_enable (scan_en),
+    .gclk        (wake_b_clk)
+  );
+
+  always_ff @(posedge wake_b_clk) begin
+    wake_b_entry <= wake_a_entry;
+    wake_b_line  <= entry_line[wake_a_entry[INDEX_BITS-1:0]];
+    wake_b_data  <= wake_park_data;
   end
 
   // park slots
   logic [31:0] park_load;
-  logic [3:0]  park_clk;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      park_load[p]   = entry_alloc && write_held && park_index_q == 5'(p);
+      park_load[p]   = head_park && park_index_q == 5'(p);
       wake_a_park[p] = park_busy[p] && park_entry[p] == wake_a_entry;
     end
   end
@@ -434,28 +456,24 @@ module ulu_tracker #(
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_park_group
-    logic group_enable;
-
-    assign group_enable = (head_valid && compared && is_write && park_index_q[4:3] == 2'(g)) || !rst_n;
-
-    ulu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (group_enable),
-      .test_enable (scan_en),
-      .gclk        (park_clk[g])
-    );
-  end
-
   for (genvar p = 0; p < 32; p++) begin : g_park
+    logic        park_clk;
+    logic        park_enable;
     logic [6:0]  entry;
     logic [41:0] data;
 
-    always_ff @(posedge park_clk[p / 8]) begin
-      if (park_load[p]) begin
-        entry <= free_index_q;
-        data  <= {head_persistent, head_wdata_slot, head_epoch};
-      end
+    assign park_enable = park_load[p];
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (park_enable),
+      .test_enable (scan_en),
+      .gclk        (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      entry <= free_index_q;
+      data  <= {head_persistent, head_wdata_slot, head_epoch};
     end
 
     assign park_entry[p] = entry;

@@ -60,6 +60,8 @@ module ulu_tracker_media #(
 
   // allocation register, also the payload write port
   logic        alloc_take;
+  logic        pay_clk;
+  logic        pay_enable;
   logic        pay_wen;
   logic [6:0]  pay_waddr;
   logic [63:0] pay_wdata;
@@ -77,6 +79,8 @@ module ulu_tracker_media #(
 
   // read request queue
   logic [40:0] req_fifo [4];
+  logic        request_clk;
+  logic        request_enable;
   logic [1:0]  req_wr_ptr;
   logic [1:0]  req_rd_ptr;
   logic [2:0]  req_count;
@@ -87,6 +91,8 @@ module ulu_tracker_media #(
 
   // read return
   logic         rd_first_in;
+  logic         return_clk;
+  logic         return_enable;
   logic         in_valid;
   logic         in_last;
   logic [6:0]   in_entry;
@@ -97,6 +103,7 @@ module ulu_tracker_media #(
   logic [255:0] s1_data;
 
   // entry media state
+  logic [DEPTH-1:0] ent_load;
   logic [DEPTH-1:0] ent_valid;
   logic [DEPTH-1:0] ent_persistent;
   logic [DEPTH-1:0] ent_old_done;
@@ -121,6 +128,8 @@ module ulu_tracker_media #(
 
   // persist completions
   logic             pc_valid;
+  logic             pc_clk;
+  logic             pc_enable;
   logic [15:0]      pc_tag;
   logic [DEPTH-1:0] hdr_hit;
 
@@ -139,13 +148,20 @@ module ulu_tracker_media #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid && alloc_ready) begin
-      pay_waddr      <= alloc_entry;
-      pay_wdata      <= {2'b00, alloc_persistent, alloc_wdata_slot, seq_next[19:0], alloc_epoch};
-      pay_persistent <= alloc_persistent;
-      pay_line       <= alloc_line;
-    end
+  assign pay_enable = alloc_valid && alloc_ready;
+
+  ulu_clock_gate u_pay_gate (
+    .clk         (clk),
+    .enable      (pay_enable),
+    .test_enable (scan_en),
+    .gclk        (pay_clk)
+  );
+
+  always_ff @(posedge pay_clk) begin
+    pay_waddr      <= alloc_entry;
+    pay_wdata      <= {2'b00, alloc_persistent, alloc_wdata_slot, seq_next[19:0], alloc_epoch};
+    pay_persistent <= alloc_persistent;
+    pay_line       <= alloc_line;
   end
 
   ulu_rf_128x64 u_payload (
@@ -184,13 +200,40 @@ module ulu_tracker_media #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_push)
-      req_fifo[req_wr_ptr] <= {pay_waddr, pay_line};
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic        queue_clk;
+    logic        queue_enable;
+    logic [40:0] request;
+
+    assign queue_enable = req_push && req_wr_ptr == 2'(k);
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_enable),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk)
+      request <= {pay_waddr, pay_line};
+
+    assign req_fifo[k] = request;
+  end
+
+  assign request_enable = req_pop || req_direct;
+
+  ulu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (req_pop) begin
       mc_rd_req_addr <= {req_fifo[req_rd_ptr][33:0], 6'd0};
       mc_rd_req_tag  <= {9'd0, req_fifo[req_rd_ptr][40:34]};
-    end else if (req_direct) begin
+    end else begin
       mc_rd_req_addr <= {pay_line, 6'd0};
       mc_rd_req_tag  <= {9'd0, pay_waddr};
     end
@@ -211,12 +254,22 @@ module ulu_tracker_media #(
     end
   end
 
+  assign return_enable = mc_rd_valid && mc_rd_ready;
+
+  ulu_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gclk        (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    in_last  <= mc_rd_last;
+    in_entry <= mc_rd_tag[6:0];
+    in_data  <= mc_rd_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (mc_rd_valid && mc_rd_ready) begin
-      in_last  <= mc_rd_last;
-      in_entry <= mc_rd_tag[6:0];
-      in_data  <= mc_rd_data;
-    end
     s1_last  <= in_last;
     s1_entry <= in_entry;
     s1_data  <= in_data;
@@ -256,12 +309,22 @@ module ulu_tracker_media #(
   assign line_rd_entry = look_addr;
 
   // record context of the read in flight
-  always_ff @(posedge clk) begin
-    if (look_read_s1) begin
-      old_seq   <= pay_rdata[51:32];
-      old_epoch <= pay_rdata[31:0];
-      old_line  <= line_rd_line;
-    end
+  logic context_clk;
+  logic context_enable;
+
+  assign context_enable = look_read_s1;
+
+  ulu_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (scan_en),
+    .gclk        (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    old_seq   <= pay_rdata[51:32];
+    old_epoch <= pay_rdata[31:0];
+    old_line  <= line_rd_line;
   end
 
   always_ff @(posedge clk) begin
@@ -285,12 +348,22 @@ module ulu_tracker_media #(
       nl_push_valid <= look_pick_s1;
   end
 
-  always_ff @(posedge clk) begin
-    if (look_pick_s1) begin
-      nl_push_entry      <= look_addr_s1;
-      nl_push_wdata_slot <= pay_rdata[60:52];
-      nl_push_line       <= line_rd_line;
-    end
+  logic push_clk;
+  logic push_enable;
+
+  assign push_enable = look_pick_s1;
+
+  ulu_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_enable),
+    .test_enable (scan_en),
+    .gclk        (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    nl_push_entry      <= look_addr_s1;
+    nl_push_wdata_slot <= pay_rdata[60:52];
+    nl_push_line       <= line_rd_line;
   end
 
   // persist completion, boundary register
@@ -301,10 +374,17 @@ module ulu_tracker_media #(
       pc_valid <= mc_pc_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (mc_pc_valid)
-      pc_tag <= mc_pc_tag;
-  end
+  assign pc_enable = mc_pc_valid;
+
+  ulu_clock_gate u_pc_gate (
+    .clk         (clk),
+    .enable      (pc_enable),
+    .test_enable (scan_en),
+    .gclk        (pc_clk)
+  );
+
+  always_ff @(posedge pc_clk)
+    pc_tag <= mc_pc_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,13 +409,18 @@ module ulu_tracker_media #(
   end
 
   // entry media state
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++)
+      ent_load[e] = alloc_take && (pay_waddr == 7'(e));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ent_valid    <= '0;
       ent_released <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (alloc_take && (pay_waddr == 7'(e))) begin
+        if (ent_load[e]) begin
           ent_valid[e]    <= 1'b1;
           ent_released[e] <= 1'b0;
         end else begin
@@ -350,11 +435,9 @@ module ulu_tracker_media #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (alloc_take && (pay_waddr == 7'(e))) begin
-        ent_persistent[e] <= pay_persistent;
-        ent_old_done[e]   <= 1'b0;
-        ent_hdr_done[e]   <= 1'b0;
-        ent_seq[e]        <= pay_wdata[41:32];
+      if (ent_load[e]) begin
+        ent_old_done[e] <= 1'b0;
+        ent_hdr_done[e] <= 1'b0;
       end else begin
         if (pc_valid && (pc_tag[15:14] == 2'b00) && (pc_tag[6:0] == 7'(e)))
           ent_old_done[e] <= 1'b1;
@@ -362,6 +445,30 @@ module ulu_tracker_media #(
           ent_hdr_done[e] <= 1'b1;
       end
     end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic       entry_clk;
+    logic       entry_enable;
+    logic       persistent;
+    logic [9:0] seq;
+
+    assign entry_enable = ent_load[e];
+
+    ulu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      persistent <= pay_persistent;
+      seq        <= pay_wdata[41:32];
+    end
+
+    assign ent_persistent[e] = persistent;
+    assign ent_seq[e]        = seq;
   end
 
   always_comb begin
