@@ -190,9 +190,11 @@ picture: eco
 
 .PHONY: picture
 
-# placed cells of the ECO layout by the step that made them
+# placed cells of the ECO layout by the step that made them, held to the
+# release's bound on placed standard cells (taps, fill and macros left out)
+PLACED_CELL_LIMIT ?= 88000
 cells-by-origin: eco
-	DEF_FILE=$(abspath $(ECO)/$(TOP).def) BREAKDOWN_FILE=$(abspath $(ECO)/cells_by_origin.txt) \
+	DEF_FILE=$(abspath $(ECO)/$(TOP).def) BREAKDOWN_FILE=$(abspath $(ECO)/cells_by_origin.txt) PLACED_CELL_LIMIT=$(PLACED_CELL_LIMIT) \
 	  openroad -exit -no_init flow/export/breakdown.tcl
 
 .PHONY: cells-by-origin

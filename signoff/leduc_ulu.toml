@@ -7,3 +7,16 @@ design = "design.json"
 synth = "build/synth/leduc_ulu.v"
 def = "build/flow/eco/leduc_ulu.def"
 gds = "build/flow/eco/leduc_ulu.gds"
+
+# release 1.1: power and area recovered at the same function, timing and outline
+[[goal]]
+figure = "power_mw"
+max = 140
+
+[[goal]]
+figure = "placed_cells"
+max = 88000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13100

@@ -13,8 +13,11 @@ ECO_HOLD_SETUP_GUARD = 30
 
 # Port registers whose clock arrival at SS lies more than this (ps) off the
 # mean of all port registers get a threshold swap on their nearest clock
-# buffer. The sign-off's limit is 5% of the period, 35.7 ps.
-ECO_PORT_SKEW_TARGET = 30
+# buffer. The sign-off's limit is 5% of the period, 35.7 ps. The port
+# registers behind gates pull the mean late, and the write port's early data
+# registers already have the slowest buffers, so the late registers are
+# brought in towards the mean instead.
+ECO_PORT_SKEW_TARGET = 12
 
 # Loads on the scan enable tree, which the flow's repair does not see under
 # the case analysis, are held under this slew (ps) at SS by threshold swaps

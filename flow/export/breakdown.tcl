@@ -166,3 +166,16 @@ if {[llength $unclassified]} {
   puts "Error: [llength $unclassified] cells of no known origin"
   exit 1
 }
+
+# the release's bound on placed cells
+if {[info exists ::env(PLACED_CELL_LIMIT)]} {
+  if {![string is integer -strict $::env(PLACED_CELL_LIMIT)]} {
+    puts "Error: PLACED_CELL_LIMIT is not a count"
+    exit 1
+  }
+  if {$total > $::env(PLACED_CELL_LIMIT)} {
+    puts "Error: $total placed cells, above the limit of $::env(PLACED_CELL_LIMIT)"
+    exit 1
+  }
+  puts "placed cells: $total, within the limit of $::env(PLACED_CELL_LIMIT)"
+}
