@@ -201,6 +201,12 @@ puts "clock tree: $moved macro clock pins tapped earlier"
 repair_clock_nets
 detailed_placement
 read_constraints
+
+# The kit's hold buffers (HB*xp67) give a hold chain more delay for its area
+# than BUFx2, so this repair, which inserts most of the hold buffers, may use
+# them. They stay out of every other step with the kit's other cells under
+# unit drive.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
