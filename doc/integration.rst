@@ -175,16 +175,20 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out``
 Power and IR drop
 -----------------
 
-The figures below are those of sign-off run 42, the release run at commit 40dddcb.
+The figures below are those of sign-off run 55 on the release 1.1 layout (commit 4fc3b9a). Release 1.0 read 241.2 mW and 1.57%.
 
 ===========================================  ==========================================
 Figure                                       Value
 ===========================================  ==========================================
-Power at 1.4 GHz, workload bench, typical    241.2 mW
-Static IR drop of the block, each rail       1.57% of 0.7 V (11.0 mV)
+Power at 1.4 GHz, workload bench, typical    85.6 mW
+of which the macros                          61.8 mW (47.6 mW of it the fixed per-macro figures)
+of which the clock tree                      7.1 mW
+Static IR drop of the block, each rail       2.07% of 0.7 V (14.5 mV)
 Limit per rail                               3% (21 mV)
-Left for the chip's grid                     1.43% (10.0 mV) per rail
+Left for the chip's grid                     0.93% (6.5 mV) per rail
 ===========================================  ==========================================
+
+Every macro clock pin and most wide registers are behind clock gates, so the power follows the traffic. Each macro draws its clock energy only on the edges that access it, and the figure above holds for the workload run's traffic. A workload that accesses the log and header SRAMs on more cycles draws up to about 3.9 mW more for each 256x128 SRAM and 7.7 mW more for each register file that runs on every edge.
 
 The chip's own grid drop from its supply to the block's M9 straps must stay within the share that is left.
 
@@ -194,7 +198,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+8.3 ps at SS in sign-off run 42, and at TT the worst path starts at a header SRAM's read data), and with it the ``minimum_period`` of 700.8 ps in the SS Liberty view,
+* the block's own setup margin at 1.4 GHz (+7.3 ps at SS in sign-off run 55, on ``fab_req_data[15]`` into its link register; the worst register-to-register path, from the tracker's wake stage, has +11.9 ps, and the one-cycle match into the hold register +16.7 ps), and with it the ``minimum_period`` in the SS Liberty view,
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check

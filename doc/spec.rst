@@ -270,7 +270,7 @@ Resets. Each unit takes its own registered copy of the synchronized core reset, 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. The placed block holds 98,335 cells, above the planned 80,000, with the sizing parameter at the lower bound of its range: repair buffers and rebuilt logic (about 11,000), hold buffers (about 6,900) and the clock tree (about 2,400) come on top of the synthesized logic. One RTL change was made after the freeze, in the header ring's ready pipeline, for the failing throughput goal (see Media latency).
+The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. Two RTL changes were made after the freeze. The first, in the header ring's ready pipeline, was for the failing throughput goal (see Media latency). The second gates the macro clocks and the wide enable registers (see Clocks, resets and modes), for the power report of the release layout, which put 148.6 of its 193.6 mW of Liberty power in macros clocked on every edge and 24.6 mW in flops that mostly recirculated. It takes synthesis from 78,238 to 58,590 cells and leaves the outline as it is. The placed block then holds 79,434 cells, of which hold buffers are about 8,300 and the clock tree about 3,100.
 
 Timing ECO
 ----------

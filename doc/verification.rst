@@ -110,22 +110,33 @@ Equivalence
 Surviving mutants
 -----------------
 
-The sign-off's mutant check drew the same mutants in runs 23, 25 and 26, and three of them survived the bench. Each is listed here with what was done.
+The sign-off's mutant check of sign-off run 55 (release 1.1 RTL) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The testbench is locked from release 1.1 on, so the three survivors that are not equivalent have no test yet and are listed misses.
 
 =====================================================  ===============================================================
 Mutant                                                 Outcome
 =====================================================  ===============================================================
-``ulu_ingress_freelist.sv`` line 85, the clear of      killed by the slot-group phase of ``late_persist``, added
-busy bit 383 by port a stuck on                        after run 26, and caught in run 27
-``ulu_ingress_queue.sv`` line 45, ``count[0]``         equivalent: for entry 11, ``count > 11`` is the same for
-inverted in entry 11's shift                           ``count`` and ``count`` with bit 0 inverted, for all 64 values
-``ulu_ingress_lookup.sv`` line 264,                    equivalent: a ready entry at the read pointer implies a count
-``result_count != 0`` stuck at 1                       above zero in every reachable state
+``ulu_ingress_freelist.sv`` line 101, port a's free    not caught: busy group 6 (slots 96 to 111) takes no edge
+term of group 6's gate enable stuck at 0               for a free on port a alone, so such a slot stays busy
+``ulu_buffers_ring.sv`` line 177, bit 4 of group 30's  not caught: a free of log slot 964 leaves it busy, and a
+slot clear inverted                                    free of another slot of group 30 clears slot 964
+``ulu_buffers_ring.sv`` line 167, group 8's free       not caught: a free in any group also clears the slot of
+enable with ``slot_done_valid`` stuck at 1             group 8 with the same low bits
+``ulu_ingress_lookup.sv`` line 266,                    equivalent: a ready entry at the read pointer implies a count
+``result_count != 0`` stuck at 1                       above zero in every reachable state (as in release 1.0)
 =====================================================  ===============================================================
+
+Of release 1.0's survivors only the lookup's equivalent one was drawn again. The next paragraphs describe how release 1.0's free-list survivor (busy bit 383) was killed.
 
 The slot-group phase runs first in ``late_persist``. From reset the free list hands out one slot from each group of eight in turn, so the phase holds the old-data persist completions of writes 47, 111 and so on to 495. Those writes take slots 376 to 383, and they stay held while the pool wraps twelve times. The held writes' new lines are then released and checked by the scoreboard. On a copy of the RTL with the mutant written in by hand, the design's free-list assertion fires first. With assertions compiled out, the scoreboard reports write 495's new line written with data that no pending write carries (seeds 1 to 20). The real RTL passes in Verilator and in the simulator. The phase depends on the slot order after reset, so it must stay first in its run.
 
 The lookup mutant's equivalence was proved once by k-induction in SymbiYosys on the lookup module, with every input and SRAM output free, outside the project's make targets. The proof is not kept in the repository. The queue mutant's equivalence follows from the comparison above and was checked over all 64 values of ``count``.
+
+Listed weaknesses
+-----------------
+
+No assertion shows that a register file is never read and written at one address in one edge. The two clock pins of each register file have their own gates and taps, so what such an access returns in silicon depends on which clock arrives first, while the macro's model returns the old word.
+
+The gated registers were compared with the enable registers they replace only by the locked testbench, on which every run gives the same results and figures as before, and by the sign-off's equivalence of the RTL with the netlist. No old-against-new comparison is part of the project.
 
 Bad inputs
 ----------

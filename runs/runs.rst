@@ -49,6 +49,18 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 42   slew swaps, make signoff, clone    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 43   release bars, same layout          sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
 44   make signoff, clean clone again    sign-off    +8.3      0         +7.9         --        0    14,518           98,335   13
+45   macro gates drive the macros       clock tree  -31.1     -97.8     -77.8        --        --   --               --       15
+46   pin buffer behind each gate        clock tree  -6.9      -11.9     +19.1        --        --   14,446           97,362   15
+47   epoch, record, register gates      clock tree  +17.9     0         +10.0        --        --   14,207           93,725   15
+48   every register gate                clock tree  -21.2     -77.9     +17.1        --        --   12,898           78,644   15
+49   run 48 routed, ECO                 ECO         +10.02    0         +0.96        4,767     0    13,280           82,847   15
+50   slack, electrical, clocks of 49    sign-off    +9.0      0         +0.8         --        0    --               --       15
+51   read return ungated                route       --        --        --           --        87   --               --       15
+52   ECO port-skew target 12 ps         ECO         +5.39     0         +0.96        --        0    13,280           82,847   15
+53   kit's hold buffers at the tree     clock tree  -2.35     -4.48     +17.2        --        --   12,645           76,089   15
+54   run 53 routed, ECO                 ECO         +6.68     0         +3.89        --        0    12,939           79,434   15
+55   whole sign-off of run 54           sign-off    +7.3      0         +3.8         --        0    12,939           79,434   15
+56   make signoff, reset item pending   sign-off    +7.3      0         +3.8         --        0    12,939           79,434   15
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -65,9 +77,13 @@ without the 35 macros. Synthesized cell area is the total less the macros'
 41,575 um2.
 
 ``runs/signoff.csv`` is written by the sign-off's ``--record`` option and is
-not edited by hand. Its rows come from run 42, the whole sign-off that
-``make signoff`` ran from a clean clone at commit 40dddcb.
+not edited by hand. Its rows come from run 56, the whole sign-off that
+``make signoff`` ran at commit 9c0d730 on the release 1.1 layout. Release
+1.0's rows (run 42, commit 40dddcb) are in that commit's history.
 
 Runs 28 to 37 are the cell-count and hold runs of record 11 (runs 33 to 36
 are given there). Runs 39 to 41 give the ECO's own timing on the sign-off's
 extraction, run 41 with the sign-off's slack, electrical and clock checks.
+
+Runs 45 to 56 are the clock-gating runs of record 15 (release 1.1). Their
+power at the clock-tree stage is an estimate made outside the flow.
