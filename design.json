@@ -2,6 +2,7 @@
   "top": "leduc_ulu",
   "files": [
     "rtl/common/ulu_sync.sv",
+    "rtl/common/ulu_test_bypass.sv",
     "rtl/common/ulu_reset_sync.sv",
     "rtl/common/ulu_clock_gate.sv",
     "rtl/mem/ulu_sram_256x128.sv",

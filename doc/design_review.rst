@@ -135,6 +135,10 @@ Each row is a case worked through the specification that failed, with the change
      - high
      - Registers with two updates are gated on the OR of both with the data selected (busy maps, lookup result stamps) or stay ungated (fence wait vectors keep their own per-slot gates, entry flags, counters and state). Every gated register loads on exactly its old condition.
      - fences, late_persist, header_lines, workload
+   * - Synthesis built the core reset synchronizer's test bypass as (!``test_mode`` | ``rst_core_n``) & (``test_mode`` | stage 2) & (``rst_core_n`` | stage 2). With ``test_mode`` at 0 the last term is not blocked, so the reset port reached the units' reset copies and 345 clock-gate enables past the synchronizer (sign-off crossings check, run 56).
+     - high
+     - Every test bypass of a reset, at both synchronizers and at the five unit copies, is an ``ulu_test_bypass`` of two kept AND terms and their OR, so the port meets only the synchronizer's first flop and the test-side AND.
+     - sign-off crossings check, resets
    * - A gate's reset term taken from another reset copy than its flops' reset would leave the gate open in the first cycle after release (clock-gating review).
      - medium
      - Every reset term in a gate enable is the ``rst_n`` of the module that holds the gated flops, the same net as their reset.

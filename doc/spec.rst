@@ -24,7 +24,7 @@ Clocks, resets and modes
 
 ``clk_core`` (0.714 ns) clocks everything but the register front end, which runs on ``clk_reg`` (4.0 ns). The two are asynchronous. In the ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
-Each reset port feeds a two-flop synchronizer (``ulu_reset_sync``) in its own domain, whose output is the domain's synchronous reset. Assertion as well as release is synchronous. An asynchronous assertion would reach the D inputs of the synchronously reset flops at different times, and a completion register loading in that cycle could capture a valid bit with a partly cleared tag. Every other flop resets synchronously, because the kit's scan flops have no asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the port drives the internal reset directly.
+Each reset port feeds a two-flop synchronizer (``ulu_reset_sync``) in its own domain, whose output is the domain's synchronous reset. Assertion as well as release is synchronous. An asynchronous assertion would reach the D inputs of the synchronously reset flops at different times, and a completion register loading in that cycle could capture a valid bit with a partly cleared tag. Every other flop resets synchronously, because the kit's scan flops have no asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the port drives the internal reset directly. Each bypass, here and at the units' reset copies, is an ``ulu_test_bypass``: two kept AND terms, ``test_mode`` with the test side and its complement with the functional side, and their OR. Written as a plain choice, synthesis was free to build it with a third term that reads the port and the synchronizer together, which ``test_mode`` at 0 does not block, so the port reached the units' reset copies and the gate enables past the synchronizer. The kept terms leave the port only the synchronizer's first flop and the test-side AND.
 
 Clock gates (``ulu_clock_gate``) clock every macro port and every wide register that loads under one enable, so these see an edge only when they load. Each macro clock pin has its own gate in its wrapper, enabled by the access of its port (``ce`` of an SRAM on ``clk``, ``wen`` on a register file's ``wclk`` and ``ren`` on its ``rclk``), because the macro's clock pin draws its energy on every edge whether or not the macro is selected. Every macro input, the access included, comes from a register in the macro's pin channel, so the gate's enable comes straight from a flop. A macro does nothing and holds its read data on an edge without an access, so a gated edge changes nothing that the design reads. Register gates cover entries and fields of at least about eight flops, and the enable of each is the load that the register had before. Every gate takes ``scan_en`` as its test enable, so every flop and every macro is clocked while shifting.
 

@@ -14,6 +14,12 @@ module ulu_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n = test_mode ? rst_in_n : stage2;
+  // test_mode hands the port straight to the domain
+  ulu_test_bypass u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_in_n),
+    .func_value (stage2),
+    .value      (rst_n)
+  );
 
 endmodule

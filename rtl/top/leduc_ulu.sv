@@ -92,11 +92,36 @@ module leduc_ulu #(
   end
 
   // test_mode keeps the port in direct control of every unit
-  assign rst_ingress = test_mode ? rst_core : rst_ingress_q;
-  assign rst_tracker = test_mode ? rst_core : rst_tracker_q;
-  assign rst_record  = test_mode ? rst_core : rst_record_q;
-  assign rst_buffers = test_mode ? rst_core : rst_buffers_q;
-  assign rst_epoch   = test_mode ? rst_core : rst_epoch_q;
+  ulu_test_bypass u_ingress_reset (
+    .test_mode  (test_mode),
+    .test_value (rst_core),
+    .func_value (rst_ingress_q),
+    .value      (rst_ingress)
+  );
+  ulu_test_bypass u_tracker_reset (
+    .test_mode  (test_mode),
+    .test_value (rst_core),
+    .func_value (rst_tracker_q),
+    .value      (rst_tracker)
+  );
+  ulu_test_bypass u_record_reset (
+    .test_mode  (test_mode),
+    .test_value (rst_core),
+    .func_value (rst_record_q),
+    .value      (rst_record)
+  );
+  ulu_test_bypass u_buffers_reset (
+    .test_mode  (test_mode),
+    .test_value (rst_core),
+    .func_value (rst_buffers_q),
+    .value      (rst_buffers)
+  );
+  ulu_test_bypass u_epoch_reset (
+    .test_mode  (test_mode),
+    .test_value (rst_core),
+    .func_value (rst_epoch_q),
+    .value      (rst_epoch)
+  );
 
   // chains are stitched after placement
   assign scan_out = '0;
