@@ -223,11 +223,26 @@ dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
 }
 close $channel
 
-# scan enable tree, built bottom up from bins of the SE pins
+# scan enable tree, built bottom up from bins of the SE pins: the scan flops'
+# and the clock gates' test enables. Held constant by case analysis in both
+# modes, the gates' enables were else left to the placer's buffering, which
+# does not see their slew; the buffers that drive nothing afterwards go.
+set root [port_input_net scan_en]
 set sinks [lmap flop [concat $core_flops $reg_flops] { $flop findITerm SE }]
+set gate_enable_nets {}
+set gate_enables 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $root} {
+      dict set gate_enable_nets [[$iterm getNet] getName] 1
+    }
+    lappend sinks $iterm
+    incr gate_enables
+  }
+}
 set level 0
 set bin [ord::microns_to_dbu 12]
-set root [port_input_net scan_en]
 while {[llength $sinks] > 16} {
   incr level
   set groups {}
@@ -258,4 +273,35 @@ while {[llength $sinks] > 16} {
   set sinks $drivers
   set bin [expr {$bin * 4}]
 }
-puts "scan stitch: scan_en tree of $level levels"
+puts "scan stitch: scan_en tree of $level levels, $gate_enables clock-gate test enables in it"
+
+# the old buffering of the gates' enables, from the loads up
+set removed 0
+set pending [dict keys $gate_enable_nets]
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL" && $input ne $root} {
+    lappend pending [$input getName]
+  }
+}
+puts "scan stitch: $removed buffers of the gates' old enable nets removed"
