@@ -63,6 +63,7 @@ export POST_CTS_TCL = $(PROJECT)/flow/hooks/cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/global_route_post.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/hooks/final_report.tcl

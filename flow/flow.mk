@@ -64,7 +64,7 @@ FLOORPLAN_INPUTS = $(wildcard flow/floorplan/*.tcl flow/floorplan/*.mk flow/rule
 PLACE_INPUTS = flow/hooks/padding.tcl flow/hooks/global_place.tcl flow/hooks/place_repair.tcl flow/scan/stitch.tcl \
 	flow/export/timing.tcl flow/export/cells.tcl
 CTS_INPUTS = flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl flow/scan/reorder.tcl constraints/func.sdc
-ROUTE_INPUTS = flow/hooks/global_route.tcl $(RESULTS)/4_cts.sdc
+ROUTE_INPUTS = flow/hooks/global_route.tcl flow/hooks/global_route_post.tcl $(RESULTS)/4_cts.sdc
 FINAL_INPUTS = flow/export/def.tcl
 ECO_INPUTS = flow/eco/eco.mk flow/eco/extract.tcl flow/eco/repair.tcl flow/export/def.tcl constraints/func.sdc
 VIEW_INPUTS = flow/export/views.tcl flow/export/abstract.tcl constraints/func.sdc constraints/scan_shift.sdc

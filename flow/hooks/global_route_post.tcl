@@ -1,0 +1,17 @@
+# After the global route's repairs. The hold buffers that the timing repair
+# puts in last are sized and placed for delay alone, and their inputs can hang
+# at the far end of long nets (up to 0.8 ns of slew on the global route's
+# wires against the kit's 0.32 ns). Slew and capacitance are repaired once
+# more on the global route's parasitics, and the touched nets are routed again.
+source [file dirname [file normalize [info script]]]/padding.tcl
+
+estimate_parasitics -global_routing
+puts "slew violators before the last repair: [sta::max_slew_violation_count]"
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+puts "slew violators after the last repair: [sta::max_slew_violation_count]"
+report_worst_slack -max
+report_worst_slack -min
