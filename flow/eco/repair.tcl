@@ -177,8 +177,71 @@ foreach pin $clock_pins {
 }
 puts $report [format "port skew swaps %d, mean %.2f ps, worst offset %.2f ps" $skew_swaps $mean $worst_offset]
 
+# The hold buffers share their footprint with the plain buffers, and the
+# repair's swap takes a plain buffer as a threshold flavour of a hold buffer,
+# which would trade hold delay for speed on a new cell. They keep their cell
+# in the repair and get their own threshold swaps in the next step.
+set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*" *]
+if {[llength $hold_buffers] > 0} {
+  set_dont_touch $hold_buffers
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down
+if {[llength $hold_buffers] > 0} {
+  unset_dont_touch $hold_buffers
+}
+
+# Setup paths still under the margin get a faster threshold on one cell of
+# their data path in each round, hold buffers included: the cell with the
+# most hold slack at its output. A swap that takes that slack under the hold
+# margin is taken back, and the cell is not tried again.
+set setup_swaps 0
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set best ""
+    set best_slack $::env(ECO_HOLD_MARGIN)
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[regexp {^(DHL|DLL|ICG|fake)} $master]} {
+        break
+      }
+      set name [get_full_name $inst]
+      set faster [faster_master $master]
+      if {$faster ne "" && ![string match clkbuf* $name] && ![dict exists $tried $name]
+          && ![[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+        set hold_slack [get_property $pin slack_min]
+        if {$hold_slack > $best_slack} {
+          set best $inst
+          set best_pin $pin
+          set best_slack $hold_slack
+          set best_master $faster
+        }
+      }
+    }
+    if {$best ne "" && [get_property $best ref_name] ne $best_master} {
+      set before_master [get_property $best ref_name]
+      dict set tried [get_full_name $best] 1
+      replace_cell $best $best_master
+      if {[get_property $best_pin slack_min] < $::env(ECO_HOLD_MARGIN)} {
+        replace_cell $best $before_master
+      } else {
+        incr setup_swaps
+        incr changed
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts $report "setup swaps $setup_swaps in $round rounds"
 
 # The scan enable tree is held constant in both modes, so the flow's repair
 # does not see its slews, while the sign-off checks them. With the case
