@@ -74,7 +74,7 @@ The ECO makes three kinds of swap, each on the sign-off's extraction: a clock bu
 Flow results
 ------------
 
-``scripts/check_flow.py`` reads what the layout flow wrote under ``build/flow`` and judges each item below. An item fails when its report or log is missing or holds a line that cannot be read. The key in the second column follows the sign-off pending list, so a row of ``signoff/pending`` (the project's one list of open items, testbench misses included) whose key matches ``leduc_ulu:CHECK`` or ``leduc_ulu:CHECK:ITEM`` (``*`` allowed in the item) turns a failure into ``OPEN``. A pending row without a reason is a failure.
+``scripts/check_flow.py`` reads what the layout flow wrote under ``build/flow`` and judges each item below. An item fails when its report or log is missing or holds a line that cannot be read. The key in the second column follows the sign-off pending list, so a row of the pending list (``tb/pending``, or ``signoff/pending`` where a project keeps it there; the release 1.1 layout has none) whose key matches ``leduc_ulu:CHECK`` or ``leduc_ulu:CHECK:ITEM`` (``*`` allowed in the item) turns a failure into ``OPEN``. A pending row without a reason is a failure.
 
 =========================  ======================  ==========================================================
 Item                       Source                  Fails on

@@ -431,7 +431,7 @@ def main():
     parser.add_argument("--logs", help="default: FLOW/logs/asap7/leduc_ulu/base")
     parser.add_argument("--def", dest="def_file", help="default: FLOW/db/6_final.def")
     parser.add_argument("--eco-report", help="default: FLOW/eco/report.txt")
-    parser.add_argument("--pending", action="append", help="default: signoff/pending")
+    parser.add_argument("--pending", action="append", help="default: tb/pending and signoff/pending, where they exist")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--allowed", default="signoff/leduc_ulu.common.toml",
                         help="sign-off configuration with the unread inputs and synchronized ports")
@@ -455,7 +455,7 @@ def main():
 
     try:
         pending = []
-        for path in arguments.pending or ["signoff/pending"]:
+        for path in arguments.pending or ["tb/pending", "signoff/pending"]:
             pending += read_pending(path)
     except Unreadable as error:
         print(f"FAIL pending               {error}")
