@@ -34,42 +34,45 @@ own clock and no uncertainty, so each number is the arc itself. The table
 script fails on a missing file, an unparsed line or an arc that one side
 lacks; it was seen to fail on a view file with one line taken out.
 
-The comparison was run on the release layout, in the clean clone of run 44
-(commit 9892873) with that run's sign-off folder. The flat sessions
-reproduced all six of the sign-off's worst slacks exactly (setup and hold:
-SS 8.34 and 16.33 ps, TT 112.61 and 13.49 ps, FF 143.75 and 7.92 ps). Values
-in ps, the difference is the view less flat timing:
+The comparison was run on the release 1.1 layout (commit 138887c) with the
+sign-off folder of run 60. The flat sessions reproduced all six of the
+sign-off's worst slacks exactly (setup and hold: SS 3.87 and 12.92 ps, TT
+110.06 and 11.27 ps, FF 128.80 and 2.20 ps). Values in ps, the difference is
+the view less flat timing:
 
 ======  =============  =============================  ================  ================  =============
 Corner  Port           Arc                            View              Flat              Difference
 ======  =============  =============================  ================  ================  =============
-SS      fab_req_sop    setup / hold                   -235.87 / 357.82  -236.19 / 358.11  +0.32 / -0.29
-SS      mc_wr_ready    setup / hold                   -110.87 / 353.60  -110.56 / 347.97  -0.31 / +5.63
-SS      reg_wdata[0]   setup / hold                   -40.82 / 118.87   -41.02 / 118.89   +0.20 / -0.02
-SS      fab_cpl_valid  clock to output, late / early  723.86 / 624.14   723.39 / 624.37   +0.47 / -0.23
-SS      mc_wr_data[5]  clock to output, late / early  703.79 / 601.76   703.10 / 602.15   +0.69 / -0.39
-SS      reg_ack        clock to output, late / early  478.06 / 416.07   477.78 / 416.15   +0.28 / -0.08
-TT      fab_req_sop    setup / hold                   -184.51 / 269.23  -184.84 / 269.66  +0.33 / -0.43
-TT      mc_wr_ready    setup / hold                   -88.29 / 258.04   -88.09 / 254.58   -0.20 / +3.46
-TT      reg_wdata[0]   setup / hold                   -28.68 / 85.03    -28.75 / 84.95    +0.07 / +0.08
-TT      fab_cpl_valid  clock to output, late / early  519.46 / 450.30   519.11 / 450.33   +0.35 / -0.03
-TT      mc_wr_data[5]  clock to output, late / early  501.52 / 430.60   501.00 / 430.54   +0.52 / +0.06
-TT      reg_ack        clock to output, late / early  363.50 / 318.83   363.09 / 318.84   +0.41 / -0.01
-FF      fab_req_sop    setup / hold                   -151.94 / 217.48  -152.23 / 217.94  +0.29 / -0.46
-FF      mc_wr_ready    setup / hold                   -70.31 / 204.70   -70.20 / 204.44   -0.11 / +0.26
-FF      reg_wdata[0]   setup / hold                   -22.10 / 67.46    -22.12 / 67.40    +0.02 / +0.06
-FF      fab_cpl_valid  clock to output, late / early  400.80 / 348.54   400.61 / 348.78   +0.19 / -0.24
-FF      mc_wr_data[5]  clock to output, late / early  385.75 / 332.71   385.44 / 332.86   +0.31 / -0.15
-FF      reg_ack        clock to output, late / early  298.55 / 263.42   298.38 / 263.39   +0.17 / +0.03
+SS      fab_req_sop    setup / hold                   -264.63 / 382.27  -264.71 / 382.20  +0.08 / +0.07
+SS      mc_wr_ready    setup / hold                   -144.55 / 378.52  -144.31 / 376.58  -0.24 / +1.94
+SS      reg_wdata[0]   setup / hold                   -56.73 / 127.84   -56.65 / 127.57   -0.08 / +0.27
+SS      fab_cpl_valid  clock to output, late / early  754.08 / 647.89   753.31 / 648.09   +0.77 / -0.20
+SS      mc_wr_data[5]  clock to output, late / early  773.54 / 668.48   772.77 / 668.81   +0.77 / -0.33
+SS      reg_ack        clock to output, late / early  454.23 / 384.02   453.66 / 383.74   +0.57 / +0.28
+TT      fab_req_sop    setup / hold                   -204.85 / 285.33  -204.90 / 285.24  +0.05 / +0.09
+TT      mc_wr_ready    setup / hold                   -114.70 / 277.92  -114.47 / 277.73  -0.23 / +0.19
+TT      reg_wdata[0]   setup / hold                   -50.27 / 97.80    -50.19 / 97.60    -0.08 / +0.20
+TT      fab_cpl_valid  clock to output, late / early  539.91 / 466.11   539.20 / 465.98   +0.71 / +0.13
+TT      mc_wr_data[5]  clock to output, late / early  550.35 / 477.05   549.70 / 476.86   +0.65 / +0.19
+TT      reg_ack        clock to output, late / early  311.88 / 269.19   311.37 / 269.06   +0.51 / +0.13
+FF      fab_req_sop    setup / hold                   -168.28 / 233.84  -168.39 / 233.85  +0.11 / -0.01
+FF      mc_wr_ready    setup / hold                   -93.82 / 219.98   -93.79 / 219.76   -0.03 / +0.22
+FF      reg_wdata[0]   setup / hold                   -43.13 / 82.32    -43.12 / 82.21    -0.01 / +0.11
+FF      fab_cpl_valid  clock to output, late / early  417.88 / 360.82   417.40 / 360.95   +0.48 / -0.13
+FF      mc_wr_data[5]  clock to output, late / early  422.24 / 366.91   421.69 / 367.03   +0.55 / -0.12
+FF      reg_ack        clock to output, late / early  230.55 / 202.29   230.10 / 202.20   +0.45 / +0.09
 ======  =============  =============================  ================  ================  =============
 
-Every arc agrees within 0.7 ps except the hold arc of ``mc_wr_ready``,
-which the view gives 5.63 ps (SS) and 3.46 ps (TT) above flat timing: the
-view asks more hold of the chip than the block needs, which errs on the safe
-side. Its cause was not looked into. On the run-27 layout (commit b4e99a7),
-the same comparison had found ``reg_wdata[0]``'s input arcs 4 to 7 ps off
-(pessimistic for setup, optimistic for hold); on the release layout that
-port agrees within 0.2 ps.
+largest difference 1.94 ps over 18 ports and corners
+
+Every arc agrees within 0.8 ps except the hold arc of ``mc_wr_ready`` at SS,
+which the view gives 1.94 ps above flat timing: the view asks a little more
+hold of the chip than the block needs, which errs on the safe side. On the
+release 1.0 layout (clean clone of run 44, commit 9892873) the same arc was
+5.63 ps above flat timing at SS and every other arc agreed within 0.7 ps. On
+the run-27 layout (commit b4e99a7), the same comparison had found
+``reg_wdata[0]``'s input arcs 4 to 7 ps off (pessimistic for setup,
+optimistic for hold); on both release layouts that port agrees within 0.3 ps.
 
 The views' arcs carry no derate: both sides above keep the SDC's 5%, as a
 chip top that times the block with the same on-chip variation will. Without
