@@ -100,18 +100,18 @@ Clocks
 
 ``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
-The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops. The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the release 1.1 layout (commit 138887c, sign-off run 60). The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ========  ======  ========================  ==========  =============
 Clock     Corner  Flops min / mean / max    Flop        Macros min /
                   (ps)                      spread      max (ps)
 ========  ======  ========================  ==========  =============
-clk_core  SS      400.8 / 461.5 / 597.8     197.0       305.2 / 478.1
-clk_core  TT      298.6 / 340.6 / 438.8     140.2       228.3 / 348.7
-clk_core  FF      234.9 / 270.5 / 348.9     114.0       183.5 / 275.3
-clk_reg   SS      183.3 / 199.6 / 216.2     32.9        none
-clk_reg   TT      130.9 / 145.3 / 157.8     26.9        none
-clk_reg   FF      101.0 / 114.1 / 124.6     23.6        none
+clk_core  SS      443.1 / 510.4 / 638.0     194.9       350.2 / 578.3
+clk_core  TT      322.2 / 370.8 / 472.8     150.6       259.9 / 433.9
+clk_core  FF      252.0 / 290.4 / 376.4     124.4       207.8 / 349.9
+clk_reg   SS      215.3 / 235.9 / 256.5     41.2        none
+clk_reg   TT      154.7 / 172.2 / 189.3     34.7        none
+clk_reg   FF      119.4 / 135.7 / 150.9     31.4        none
 ========  ======  ========================  ==========  =============
 
 ``clk_core`` clocks 19,352 flops and the 35 macros, ``clk_reg`` the 128 flops of the register front end. The figures are from the release layout (commit 40dddcb).
@@ -119,7 +119,7 @@ clk_reg   FF      101.0 / 114.1 / 124.6     23.6        none
 Port budgets
 ------------
 
-Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (461.5 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (510.4 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
 
 ==============================================  ========  ================  ================
 Ports                                           Clock     Input, max (ps)   Output, max (ps)
@@ -175,17 +175,17 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out``
 Power and IR drop
 -----------------
 
-The figures below are those of sign-off run 55 on the release 1.1 layout (commit 4fc3b9a). Release 1.0 read 241.2 mW and 1.57%.
+The figures below are those of sign-off run 60 on the release 1.1 layout (commit 138887c). Release 1.0 read 241.2 mW and 1.57%.
 
 ===========================================  ==========================================
 Figure                                       Value
 ===========================================  ==========================================
-Power at 1.4 GHz, workload bench, typical    85.6 mW
+Power at 1.4 GHz, workload bench, typical    85.9 mW
 of which the macros                          61.8 mW (47.6 mW of it the fixed per-macro figures)
-of which the clock tree                      7.1 mW
-Static IR drop of the block, each rail       2.07% of 0.7 V (14.5 mV)
+of which the clock tree                      7.6 mW
+Static IR drop of the block, each rail       1.08% on VDD, 1.26% on VSS (8.8 mV)
 Limit per rail                               3% (21 mV)
-Left for the chip's grid                     0.93% (6.5 mV) per rail
+Left for the chip's grid                     1.74% (12.2 mV) per rail
 ===========================================  ==========================================
 
 Every macro clock pin and most wide registers are behind clock gates, so the power follows the traffic. Each macro draws its clock energy only on the edges that access it, and the figure above holds for the workload run's traffic. A workload that accesses the log and header SRAMs on more cycles draws up to about 3.9 mW more for each 256x128 SRAM and 7.7 mW more for each register file that runs on every edge.
@@ -198,7 +198,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+7.3 ps at SS in sign-off run 55, on ``fab_req_data[15]`` into its link register; the worst register-to-register path, from the tracker's wake stage, has +11.9 ps, and the one-cycle match into the hold register +16.7 ps), and with it the ``minimum_period`` in the SS Liberty view,
+* the block's own setup margin at 1.4 GHz (+3.9 ps at SS in sign-off run 60, on ``mc_wr_ready`` into a write-data clock gate's enable; the worst register-to-register path, from the ring's window difference into its log-full flag, has +15.2 ps, and the one-cycle match into the hold register +20.0 ps), and with it the ``minimum_period`` in the SS Liberty view,
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check
