@@ -270,7 +270,7 @@ Resets. Each unit takes its own registered copy of the synchronized core reset, 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. Two RTL changes were made after the freeze. The first, in the header ring's ready pipeline, was for the failing throughput goal (see Media latency). The second gates the macro clocks and the wide enable registers (see Clocks, resets and modes), for the power report of the release layout, which put 148.6 of its 193.6 mW of Liberty power in macros clocked on every edge and 24.6 mW in flops that mostly recirculated. It takes synthesis from 78,238 to 58,590 cells and leaves the outline as it is. The placed block then holds 79,434 cells, of which hold buffers are about 8,300 and the clock tree about 3,100.
+The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. Three RTL changes were made after the freeze. The first, in the header ring's ready pipeline, was for the failing throughput goal (see Media latency). The second gates the macro clocks and the wide enable registers (see Clocks, resets and modes), for the power report of the release layout, which put 148.6 of its 193.6 mW of Liberty power in macros clocked on every edge and 24.6 mW in flops that mostly recirculated. It takes synthesis from 78,238 to 58,590 cells and leaves the outline as it is. The third writes the reset bypasses as kept AND terms (see Clocks, resets and modes), for the sign-off's crossing check, which failed on the form that synthesis had given the core reset's bypass. The placed release 1.1 block holds 78,708 cells, of which hold buffers are about 7,200 and the clock tree about 3,450.
 
 Timing ECO
 ----------

@@ -110,7 +110,7 @@ Equivalence
 Surviving mutants
 -----------------
 
-The sign-off's mutant check of sign-off run 55 (release 1.1 RTL) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The testbench is locked from release 1.1 on, so the three survivors that are not equivalent have no test yet and are listed misses.
+The sign-off's mutant check of sign-off runs 55 and 60 (release 1.1 RTL, before and after the reset bypass change, which drew the same mutants) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The testbench is locked from release 1.1 on, so the three survivors that are not equivalent have no test yet and are listed misses.
 
 =====================================================  ===============================================================
 Mutant                                                 Outcome

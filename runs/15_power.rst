@@ -171,3 +171,100 @@ The worst setup path is ``fab_req_data[15]`` into its link register
 (+7.3 ps). The worst register-to-register path runs from the tracker's wake
 stage into ``wake_b_line`` (+11.9 ps), and the one-cycle match from
 ``head_line`` into the hold register has +16.7 ps.
+
+Reset bypass and the release layout
+-----------------------------------
+
+Each reset bypass (both synchronizers and the five unit reset copies) is
+now an ``ulu_test_bypass``: two kept AND terms and their OR (commit
+931ca6a). Synthesis can no longer build the consensus term, and
+``rst_core_n`` reaches only the synchronizer's first flop and the test-side
+AND gate. The netlist changed, so the layout came out new, and three faults
+of the flow showed on it that run 54's layout had passed by chance.
+
+Run 57 built it with the flow as it was. The ECO stopped on its own guard:
+its footprint swap took ``BUFx3``/``BUFx4`` as faster flavours of the hold
+buffers ``HB3xp67``/``HB4xp67``, 21 changes that are no threshold swap.
+With the hold buffers untouchable in that swap, the ECO ended at -21.45 ps.
+The port-skew swaps had pulled the gated ``pc_tag`` registers' clock in by
+about 25 ps, and their input path from ``mc_pc_tag`` holds 280 ps of hold
+buffers that the swap could not touch. The ECO now swaps hold buffers within
+their own family in a setup pass of its own (commit 138887c), one cell a
+path, the one with the most hold slack, and it takes back a swap that leaves
+hold under its margin. That took the ECO to +10.08 ps, but it stopped again
+on the scan enable tree: one ``INVx1`` from the placer's buffering drove 16
+clock-gate test enables at 457 ps. The 420 gates' SE pins had stayed on the
+``scan_en`` net, where a repair does not see their slew, since the net is
+constant in both modes.
+
+Run 58 puts the gates' SE pins into the stitched ``scan_en`` tree and removes
+the 39 buffers that then drove nothing (commit 4102e3f). The ECO passed
+(+3.44 ps setup, +3.52 ps hold, worst tree slew 284.6 ps). The sign-off's
+crossing, slack and electrical checks on it passed the reset item (it asked
+for the pending row's removal) and slack, and failed slew on four pins, worst
+``hold28976/A`` at 405 ps against 320: a hold buffer at the far end of a long
+net. The global route's timing repair adds its hold buffers after its slew
+repair, and at that stage 58 pins were over the limit, up to 810 ps.
+
+Run 59 repairs slew and capacitance once more after the global route's
+repairs, on its parasitics (commit 94d5792): 58 violators fell to 1 at global
+route and 0 in the final report. The ECO made 48 swaps (setup 0.69 to
+2.35 ps, hold -2.47 to 1.75 ps on its timer). The sign-off's crossings,
+slack and electrical checks: crossings failed only on the pending row, which
+the check asked to remove, slack passed (+3.9 ps setup, +2.2 ps hold) and
+electrical passed.
+
+Run 60 is ``make signoff`` at commit 138887c (36 minutes, ``-j 6``), with
+no pending list:
+
+::
+
+    PASS  crossings    6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS leduc_ulu: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every own check that it runs passed (floorplan, rules, pins, flow, Vt mix,
+clock tree, four-state and scan shift). Run 61 is ``signoff run
+signoff/leduc_ulu.toml --release`` on the same layout (33 minutes): SIGNOFF
+PASS with 29 checks passed (the record check among them) and the same
+figures. Run 62 is the release check: ``make signoff`` from a clean clone of
+commit 040f327 (which changes only the flow check's reading of the pending
+list) with an empty build folder and an empty HOME, 42 minutes from RTL to
+the last own check. It ended SIGNOFF PASS with 28 checks passed, wrote
+exactly run 60's rows into ``runs/signoff.csv``, rebuilt the ECO with the
+same 48 swaps, and every own check passed. ``make equiv`` proved the ECO netlist
+of run 58 equal to the RTL; the sign-off's ``equiv`` and ``rtl`` checks
+proved run 60's. ``make view-arcs`` on run 60's folder agreed within 1.94 ps
+(record Hand-off views).
+
+==============================  ==============  ==============  ==============
+Figure                          Release 1.0     Run 55          Run 60
+==============================  ==============  ==============  ==============
+power (mW)                      241.2           85.6            85.9
+macro power (mW)                196.2           61.8            61.8
+clock tree power (mW)           12.8            7.1             7.6
+flop power (mW)                 24.6            10.2            10.2
+placed cells                    98,335          79,434          78,708
+cell area (um2)                 14,518          12,939          12,857
+synthesized cells               78,024          58,555          58,528
+setup at SS (ps)                +8.3            +7.3            +3.9
+hold, worst corner (ps)         +7.9            +3.8 (FF)       +2.2 (FF)
+port-register skew (ps)         24.1            34.7            35.2
+IR drop                         1.57%           2.07%           1.26%
+mutants, all and control        29/30, 19/20    28/30, 18/20    28/30, 18/20
+lines and branches covered      99.7%, 98.2%    99.7%, 98.0%    99.7%, 99.1%
+write interval (cycles)         6.84            6.84            6.84
+==============================  ==============  ==============  ==============
+
+Run 60's worst setup path is ``mc_wr_ready`` into the enable of write-data
+gate 5 (+3.9 ps): an input budget of 285 ps, three cells and the gate's
+52.8 ps of enable setup, checked at the gate's clock pin, which lies above
+the leaves of the flops that it feeds. The worst register-to-register path runs from the
+ring's window difference into its log-full flag (+15.2 ps), and the
+one-cycle match from ``head_line`` into the hold register has +20.0 ps. The
+port-register skew (35.2 ps against 35.7) and hold (+2.2 ps at FF, into an
+SRAM's write data) have the least room left.

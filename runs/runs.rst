@@ -61,6 +61,12 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 54   run 53 routed, ECO                 ECO         +6.68     0         +3.89        --        0    12,939           79,434   15
 55   whole sign-off of run 54           sign-off    +7.3      0         +3.8         --        0    12,939           79,434   15
 56   make signoff, reset item pending   sign-off    +7.3      0         +3.8         --        0    12,939           79,434   15
+57   kept reset bypass terms, ECO       ECO         -21.45    -316      +2.42        --        0    --               --       15
+58   gate test enables in scan_en tree  ECO         +3.44     0         +3.52        --        0    --               --       15
+59   slew repair after global route     ECO         +2.35     0         +1.75        --        0    12,857           78,708   15
+60   make signoff of run 59             sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
+61   release run of run 59 (--release)  sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
+62   clean clone, make signoff          sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -77,13 +83,16 @@ without the 35 macros. Synthesized cell area is the total less the macros'
 41,575 um2.
 
 ``runs/signoff.csv`` is written by the sign-off's ``--record`` option and is
-not edited by hand. Its rows come from run 56, the whole sign-off that
-``make signoff`` ran at commit 9c0d730 on the release 1.1 layout. Release
+not edited by hand. Its rows come from run 60, the whole sign-off that
+``make signoff`` ran at commit 138887c on the release 1.1 layout. Release
 1.0's rows (run 42, commit 40dddcb) are in that commit's history.
 
 Runs 28 to 37 are the cell-count and hold runs of record 11 (runs 33 to 36
 are given there). Runs 39 to 41 give the ECO's own timing on the sign-off's
 extraction, run 41 with the sign-off's slack, electrical and clock checks.
 
-Runs 45 to 56 are the clock-gating runs of record 15 (release 1.1). Their
-power at the clock-tree stage is an estimate made outside the flow.
+Runs 45 to 62 are the clock-gating runs of record 15 (release 1.1). Their
+power at the clock-tree stage is an estimate made outside the flow. Run 57's
+ECO figures are from the try with the hold buffers held out of the swap and
+before the ECO's own setup pass; its first try stopped on the guard. Runs 57
+to 59 give the ECO's own timing on the sign-off's extraction.
