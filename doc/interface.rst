@@ -221,9 +221,15 @@ Address    Name                  Access  Description
 0x044      ``FENCE_COUNT``       RO      fence completions sent
 0x048      ``ERROR_COUNT``       RO      error completions sent and dropped beats
 0x04C      ``ENTRIES_BUSY``      RO      tracker entries in use
+0x050      ``ENTRIES_PEAK``      RO,     bits 7:0: the largest ``ENTRIES_BUSY`` since the last core reset or
+                                 write   the last write to this address; a write (any data) loads the
+                                 loads   present ``ENTRIES_BUSY``. Added in release 1.2; reads 0 in
+                                         release 1.1.
 =========  ====================  ======  ====================================================================
 
 Every register resets with the core, to 0 unless stated. Counters wrap at 2^32.
+
+``ENTRIES_PEAK`` is updated in the core domain in every ``clk_core`` cycle: it takes ``ENTRIES_BUSY`` when ``ENTRIES_BUSY`` is larger, so it follows a rise of ``ENTRIES_BUSY`` one cycle later. A write to ``ENTRIES_PEAK`` loads the ``ENTRIES_BUSY`` of the cycle in which the write takes effect. Where ``ENTRIES_BUSY`` rises in that same cycle, the write's value is the count before the rise, and the rise is taken in the next cycle, so the register never holds less than the count of the cycle before. A read returns the register as it stands when the read is taken in the core domain, which is one cycle behind ``ENTRIES_BUSY``. A core reset clears it to 0.
 
 Where requests meet
 -------------------

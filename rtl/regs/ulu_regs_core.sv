@@ -54,7 +54,17 @@ module ulu_regs_core #(
   localparam int REG_FENCE_COUNT     = 17;
   localparam int REG_ERROR_COUNT     = 18;
   localparam int REG_ENTRIES_BUSY    = 19;
-  localparam int REG_COUNT           = 20;
+  localparam int REG_ENTRIES_PEAK    = 20;
+
+  // ULU_RELEASE_1_1 builds release 1.1's register set, without ENTRIES_PEAK:
+  // the base layers of the layout carry that logic, and release 1.2 adds the
+  // register to them in metal alone.
+`ifdef ULU_RELEASE_1_1
+  localparam bit HAS_ENTRIES_PEAK = 1'b0;
+`else
+  localparam bit HAS_ENTRIES_PEAK = 1'b1;
+`endif
+  localparam int REG_COUNT = HAS_ENTRIES_PEAK ? REG_ENTRIES_PEAK + 1 : REG_ENTRIES_PEAK;
 
   localparam logic [31:0] ID_VALUE     = 32'h554c5501;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd32, 8'd32, 8'(TRACKER_DEPTH)};
@@ -87,6 +97,7 @@ module ulu_regs_core #(
   logic [31:0] fence_count;
   logic [31:0] error_count;
   logic [4:0]  size_written;
+  logic [7:0]  peak_read;
 
   logic        do_write;
   logic        table_read;
@@ -339,6 +350,25 @@ module ulu_regs_core #(
     .value  (error_count)
   );
 
+  // Largest count of tracker entries in use since the last core reset or the
+  // last write to ENTRIES_PEAK. A write loads the count of its own cycle; a
+  // larger count in that cycle is taken one cycle later, so the register
+  // follows ENTRIES_BUSY by one cycle.
+  if (HAS_ENTRIES_PEAK) begin : g_entries_peak
+    logic [7:0] entries_peak;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entries_peak <= '0;
+      else if ((do_write && select[REG_ENTRIES_PEAK]) || entries_busy > entries_peak)
+        entries_peak <= entries_busy;
+    end
+
+    assign peak_read = select[REG_ENTRIES_PEAK] ? entries_peak : 8'd0;
+  end else begin : g_no_entries_peak
+    assign peak_read = 8'd0;
+  end
+
   // read data
   always_comb begin
     read_value = '0;
@@ -360,6 +390,7 @@ module ulu_regs_core #(
     if (select[REG_FENCE_COUNT])     read_value |= fence_count;
     if (select[REG_ERROR_COUNT])     read_value |= error_count;
     if (select[REG_ENTRIES_BUSY])    read_value |= {24'd0, entries_busy};
+    read_value |= {24'd0, peak_read};
   end
 
   // held while the acknowledge is up, and kept through a core reset (its gate
