@@ -28,7 +28,11 @@ flow_source $kit/setRC.tcl
 # DFFHQx4 has no scan twin, and the scan flops are put in after the floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # registers stay as written, so that sign-off can pair them with the RTL
 set_register_policy keep

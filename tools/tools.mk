@@ -6,8 +6,8 @@ EQUIVALENCE := eqcheck
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version | head -1)
 ROUTER_VERSION = $(shell $(ROUTER) -version | head -1)
 
-# synthesis: top, netlist, constraints, sources
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4)
+# synthesis: top, netlist, constraints, sources, defines
+synthesize = SYNTH_DEFINES='$(5)' $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4)
 
 # a script in a session of the router, which alone reads its own databases
 router_session = $(ROUTER) -no_init -exit -threads 8
