@@ -18,7 +18,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 $(shell mkdir -p $(STAMPS) $(SAVED) $(SYNTH_DIR))
 
-RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# The base layers carry release 1.1's RTL (design_base.json, its define), and
+# release 1.2 changes them in metal alone (flow/metal_eco).
+BASE_DESIGN := design_base.json
+design_field = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2)))
+RTL_FILES = $(call design_field,$(BASE_DESIGN),files)
+RTL_DEFINES = $(call design_field,$(BASE_DESIGN),defines)
 
 # The flow runs from its own folder, with nothing of this make in its environment.
 FLOW_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_WORK) \
@@ -58,7 +63,7 @@ timing_report = DB_FILE=$(abspath $(SAVED)/$(1).odb) REPORT_DIR=$(abspath $(REPO
 	DB_FILE=$(abspath $(SAVED)/$(1).odb) $(router_session) flow/export/cells.tcl > $(REPORTS)/$(1)/cells.txt && \
 	head -n 4 $(REPORTS)/$(1)/summary.txt && tail -n 3 $(REPORTS)/$(1)/cells.txt
 
-SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(BASE_DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(wildcard flow/floorplan/*.tcl flow/floorplan/*.mk flow/rules/*.tcl) \
 	flow/hooks/floorplan.tcl flow/hooks/parasitics.tcl flow/scan/swap.tcl flow/export/def.tcl
 PLACE_INPUTS = flow/hooks/padding.tcl flow/hooks/global_place.tcl flow/hooks/place_repair.tcl flow/scan/stitch.tcl \
@@ -74,7 +79,7 @@ synth:
 	$(call stage,synth,none,$(SYNTH_INPUTS),synthesis,$(NETLIST), \
 	  rm -f $(RESULTS)/1_synth.odb && \
 	  echo "synth: $(SYNTHESIS) on $(words $(RTL_FILES)) files" && \
-	  $(call synthesize,$(TOP),$(NETLIST),constraints/func.sdc,$(RTL_FILES)) > $(SYNTH_DIR)/$(TOP).log 2>&1 && \
+	  $(call synthesize,$(TOP),$(NETLIST),constraints/func.sdc,$(RTL_FILES),$(RTL_DEFINES)) > $(SYNTH_DIR)/$(TOP).log 2>&1 && \
 	  grep -h "FLOW-040" $(SYNTH_DIR)/$(TOP).log && \
 	  mkdir -p $(RESULTS) && \
 	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
