@@ -66,7 +66,7 @@ timing_report = DB_FILE=$(abspath $(SAVED)/$(1).odb) REPORT_DIR=$(abspath $(REPO
 SYNTH_INPUTS = $(BASE_DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(wildcard flow/floorplan/*.tcl flow/floorplan/*.mk flow/rules/*.tcl) \
 	flow/hooks/floorplan.tcl flow/hooks/parasitics.tcl flow/scan/swap.tcl flow/export/def.tcl
-PLACE_INPUTS = flow/hooks/padding.tcl flow/hooks/global_place.tcl flow/hooks/place_repair.tcl flow/scan/stitch.tcl \
+PLACE_INPUTS = flow/spares/insert.tcl flow/spares/plan.txt flow/hooks/padding.tcl flow/hooks/global_place.tcl flow/hooks/place_repair.tcl flow/scan/stitch.tcl \
 	flow/export/timing.tcl flow/export/cells.tcl
 CTS_INPUTS = flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl flow/scan/reorder.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/hooks/global_route.tcl flow/hooks/global_route_post.tcl $(RESULTS)/4_cts.sdc
@@ -98,7 +98,7 @@ place: floorplan
 	  $(FLOW_MAKE) do-place do-3_6_place_repair_timing && \
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
 	  $(call save_stage,3_place) && \
-	  cp $(RESULTS)/scan_chains.txt $(SAVED)/scan_chains.txt && \
+	  cp $(RESULTS)/scan_chains.txt $(SAVED)/scan_chains.txt && cp $(RESULTS)/spares.txt $(SAVED)/spares.txt && \
 	  $(call timing_report,3_place,0))
 
 # clock tree, macro clocks on the register tree, repair

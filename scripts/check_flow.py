@@ -370,6 +370,40 @@ def macro_sizes(kit, macros, dbu):
     return sizes
 
 
+def read_spare_plan(path):
+    lines = read_lines(path)
+    masters = {}
+    islands = 0
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) == 3 and words[2].isdigit():
+            masters[words[1]] = int(words[2])
+        elif len(words) == 2 and words[1].isdigit():
+            islands += int(words[1])
+        else:
+            raise Unreadable(f"cannot read line {number} of {os.path.basename(path)}: {line!r}")
+    if not masters or not islands:
+        raise Unreadable(f"{os.path.basename(path)} gives no spare kinds or no islands")
+    return masters, islands
+
+
+def check_spares(components, plan_path):
+    masters, islands = read_spare_plan(plan_path)
+    found = {}
+    for name, entry in components.items():
+        if name.startswith("spare_"):
+            found[entry[0]] = found.get(entry[0], 0) + 1
+    wrong = [f"{master} {found.get(master, 0)} of {count * islands}"
+             for master, count in sorted(masters.items()) if found.get(master, 0) != count * islands]
+    wrong += [f"{master} {count} not in the plan" for master, count in sorted(found.items()) if master not in masters]
+    total = sum(found.values())
+    if wrong:
+        return False, f"{total} spare cells, by master: {', '.join(wrong)}"
+    return True, f"{total} spare cells in {islands} islands, every master as planned"
+
+
 def check_unplaced(components):
     unplaced = sorted(name for name, entry in components.items() if entry[1] not in ("PLACED", "FIXED", "COVER"))
     return not unplaced, f"{len(components)} instances, {len(unplaced)} unplaced {' '.join(unplaced[:5])}".strip()
@@ -433,6 +467,7 @@ def main():
     parser.add_argument("--eco-report", help="default: FLOW/eco/report.txt")
     parser.add_argument("--pending", action="append", help="default: tb/pending and signoff/pending, where they exist")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--spare-plan", default="flow/spares/plan.txt")
     parser.add_argument("--allowed", default="signoff/leduc_ulu.common.toml",
                         help="sign-off configuration with the unread inputs and synchronized ports")
     arguments = parser.parse_args()
@@ -502,11 +537,12 @@ def main():
             raise Unreadable(f"{os.path.basename(def_file)} has no UNITS line")
         sizes = macro_sizes(kit, macros, int(dbu_match.group(1)))
         run("placement", "unplaced", check_unplaced, components)
+        run("placement", "spares", check_spares, components, arguments.spare_plan)
         run("macros", "legal", check_macros, components, die, sizes)
         run("routing", "unrouted", check_unrouted, nets)
         run("grid", "supply", check_supply, logs, supplies)
     except (Unreadable, OSError, KeyError, ValueError) as error:
-        for check, item in (("placement", "unplaced"), ("macros", "legal"), ("routing", "unrouted"), ("grid", "supply")):
+        for check, item in (("placement", "unplaced"), ("placement", "spares"), ("macros", "legal"), ("routing", "unrouted"), ("grid", "supply")):
             results.append((check, item, False, f"not evaluated: {error}"))
 
     failures = 0

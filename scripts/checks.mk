@@ -141,6 +141,8 @@ check-flow-selftest:
 	$(call expect_flow_fail,endpoint_planted,constrained:endpoints,--reports $(FLOW_SELFTEST)/endpoint,unconstrained endpoints not stated: fab_req_valid); \
 	sed 's/, "reg_addr\[1\]"//' signoff/$(TOP).common.toml > $(FLOW_SELFTEST)/allowed.toml; \
 	$(call expect_flow_fail,allowed_dropped,constrained:endpoints,--allowed $(FLOW_SELFTEST)/allowed.toml,unconstrained endpoints not stated: reg_addr\[1\]); \
+	sed 's/^\(flop [^ ]*\) 3$$/\1 4/' flow/spares/plan.txt > $(FLOW_SELFTEST)/plan.txt; \
+	$(call expect_flow_fail,spare_flop_missing,placement:spares,--spare-plan $(FLOW_SELFTEST)/plan.txt,SDFHx1_ASAP7_75t_L [0-9]+ of [0-9]+); \
 	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; exit 1; fi
 
 .PHONY: check-flow check-flow-selftest

@@ -15,3 +15,14 @@ estimate_parasitics -global_routing
 puts "slew violators after the last repair: [sta::max_slew_violation_count]"
 report_worst_slack -max
 report_worst_slack -min
+
+# Spare flops stay free until here, because the tree builder and the hold
+# repair of the scan chains connect to their pins.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spares: $spare_flops spare flops set dont_touch"
