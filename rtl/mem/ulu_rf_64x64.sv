@@ -39,4 +39,13 @@ module ulu_rf_64x64 (
     .rdata_out (rdata)
   );
 
+  // The two clock pins have their own gates and taps, so a read of the word
+  // written in the same edge returns old or new data by clock arrival.
+  property p_no_read_at_write;
+    @(posedge clk) disable iff (scan_en !== 1'b0)
+    (wen && ren) |-> raddr != waddr;
+  endproperty
+  assert property (p_no_read_at_write)
+    else $error("read and write of address %0d in one edge", waddr);
+
 endmodule
