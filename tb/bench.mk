@@ -12,6 +12,13 @@ BENCH_DUT ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 BENCH_INC ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
 BENCH_FILES := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/ulu_tb_pkg.sv tb/ulu_tb.sv
 
+# defines of the design and of the testbench, apart (e.g. BENCH_RTL_DEFINES=ULU_RELEASE_1_1 alone runs the
+# release 1.2 testbench on release 1.1). One compilation unit carries both, so the testbench's header takes
+# back every design define that it does not name itself.
+BENCH_RTL_DEFINES ?=
+BENCH_DEFINES ?=
+BENCH_DEFINE_FILES := $(if $(strip $(BENCH_RTL_DEFINES) $(BENCH_DEFINES)),$(BENCH_DIR)/rtl_defines.svh $(BENCH_DIR)/bench_defines.svh)
+
 BENCH_RUNS := \
 	test=workload \
 	test=fence_ack \
@@ -31,10 +38,22 @@ BENCH_RUNS := \
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(BENCH_DIR)
 	@test -n "$(BENCH_DUT)" || { echo "bench: no design files (design.json or BENCH_DUT)"; exit 1; }
-	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_DUT) $(BENCH_FILES) > $@.new
+	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(firstword $(BENCH_DEFINE_FILES)) $(BENCH_DUT) \
+	  $(lastword $(BENCH_DEFINE_FILES)) $(BENCH_FILES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@if [ -n "$(BENCH_DEFINE_FILES)" ]; then \
+	  printf '`define %s\n' $(BENCH_RTL_DEFINES) | grep -v '^`define $$' > $(BENCH_DIR)/rtl_defines.svh.new; \
+	  { printf '`undef %s\n' $(BENCH_RTL_DEFINES); printf '`define %s\n' $(BENCH_DEFINES); } \
+	    | grep -v '^`[a-z]* $$' > $(BENCH_DIR)/bench_defines.svh.new; \
+	  for file in rtl_defines bench_defines; do \
+	    cmp -s $(BENCH_DIR)/$$file.svh.new $(BENCH_DIR)/$$file.svh && rm $(BENCH_DIR)/$$file.svh.new \
+	      || mv $(BENCH_DIR)/$$file.svh.new $(BENCH_DIR)/$$file.svh; \
+	  done; \
+	fi
 
-$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_FILES) $(BENCH_DUT)
+$(BENCH_DEFINE_FILES): $(BENCH_DIR)/files.f
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_DEFINE_FILES) $(BENCH_FILES) $(BENCH_DUT)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
@@ -90,3 +109,24 @@ bench-clean:
 	rm -rf $(BENCH_DIR)
 
 FORCE:
+
+# Listed misses: runs that fail on the design as it stands, kept apart from
+# the twelve runs. About 800 log-full rejections in one core-reset era run the
+# write-data free list dry, because a rejected write keeps its slot.
+BENCH_MISSES := test=log_full,log_full_writes=1700
+
+bench-misses: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs
+	@for run in $(BENCH_MISSES); do \
+	  args=$$(echo $$run | tr ',' ' ' | sed 's/\([^ ]*\)/+\1/g'); \
+	  log=$(BENCH_DIR)/logs/miss_$$(echo $$run | tr ',=' '_-').log; \
+	  $(BENCH_DIR)/obj/$(BENCH_TOP) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-36s pass  (a listed miss that now passes)\n' $$run; \
+	  else \
+	    printf '%-36s FAIL  %s\n' $$run "$$(grep -m1 -E 'Error|ERROR|FAIL' $$log)"; \
+	  fi; \
+	done
+
+.PHONY: bench-misses

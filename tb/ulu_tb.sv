@@ -710,6 +710,11 @@ module ulu_tb;
   longint reg_acks = 0;
   int reg_release_wait = 0;
 
+  // ENTRIES_PEAK since its last clear: cycles of the clear and the largest ENTRIES_BUSY read after it
+  longint peak_clear_issue = 0;
+  longint peak_clear_ack = 0;
+  longint peak_floor = 0;
+
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
 
@@ -791,6 +796,13 @@ module ulu_tb;
         if (trace)
           $display("trace %0t reg cycle %0d: access to %h done", $realtime, reg_cycle, reg_current.address);
         reg_acks++;
+        if (reg_current.write && reg_current.address[11:2] == REG_ENTRIES_PEAK[11:2]) begin
+          peak_clear_issue = reg_current.issue_cycle;
+          peak_clear_ack = cycle;
+          peak_floor = 0;
+        end
+        if (!reg_current.write && reg_current.address[11:2] == REG_ENTRIES_BUSY[11:2] && reg_rdata > peak_floor)
+          peak_floor = reg_rdata;
         if (reg_current.write && reg_rdata !== 32'h0)
           fail($sformatf("reg_rdata %h after a write to %h, expected 0", reg_rdata, reg_current.address));
         if ($isunknown(reg_rdata))
@@ -869,6 +881,49 @@ module ulu_tb;
     reg_read_word(address, value);
     if ((value & mask) != (expected & mask))
       fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, value, expected, mask));
+  endtask
+
+  // ENTRIES_PEAK against the entries the ports show in use since its last clear, and against the
+  // largest ENTRIES_BUSY read since then. The read is taken in the core domain between its request and
+  // its acknowledge, so the sure count ends two cycles before the request and the possible one at the
+  // acknowledge. An entry can stay counted for a few cycles after its persist completion.
+  localparam int PEAK_RELEASE_SLACK = 8;
+
+  task automatic check_peak(string what, int exact = -1);
+    reg_transfer transfer = new();
+    int lower;
+    int upper;
+    bit [31:0] value;
+
+    transfer.write = 1'b0;
+    transfer.address = REG_ENTRIES_PEAK;
+    reg_access(transfer);
+    value = transfer.rdata;
+    if (!transfer.acked) begin
+      fail($sformatf("%s: read of ENTRIES_PEAK not acknowledged", what));
+      return;
+    end
+`ifdef ULU_RELEASE_1_1
+    if (value != 0)
+      fail($sformatf("%s: address %h reads %h, expected 0 in release 1.1", what, REG_ENTRIES_PEAK, value));
+`else
+    model.entry_bounds(peak_clear_ack, transfer.issue_cycle - 2, peak_clear_issue, transfer.ack_cycle,
+                       PEAK_RELEASE_SLACK, lower, upper);
+    if (peak_floor > lower)
+      lower = int'(peak_floor);
+    if (upper > model.depth)
+      upper = model.depth;
+    if (exact >= 0)
+      $display("%s: ENTRIES_PEAK %0d, expected %0d, ports show %0d to %0d", what, value, exact, lower, upper);
+    else
+      $display("%s: ENTRIES_PEAK %0d, ports show %0d to %0d", what, value, lower, upper);
+    if (value[31:8] != 0)
+      fail($sformatf("%s: ENTRIES_PEAK reads %h, bits 31:8 set", what, value));
+    else if (exact >= 0 && value != exact)
+      fail($sformatf("%s: ENTRIES_PEAK reads %0d, expected %0d", what, value, exact));
+    else if (int'(value) < lower || int'(value) > upper)
+      fail($sformatf("%s: ENTRIES_PEAK reads %0d, expected %0d to %0d", what, value, lower, upper));
+`endif
   endtask
 
   // configuration through the register port
@@ -1198,6 +1253,7 @@ module ulu_tb;
     longint early_end_count = 0;
     real interval;
     real early_interval;
+    bit [31:0] busy;
 
     bring_up(16);
     rd_latency_min = 60;
@@ -1251,6 +1307,14 @@ module ulu_tb;
     $display("workload: %0d logged writes in cycles %0d to %0d after a warm-up of %0d", logged - start_count,
              start_cycle, cycle, start_count);
     $display("FIGURE write_interval_cycles %0.2f", interval);
+
+    // ENTRIES_PEAK once the figure is taken, with the traffic still draining
+    check_peak("workload: peak under traffic");
+    reg_write_word(REG_ENTRIES_PEAK, 32'h0);
+    reg_read_word(REG_ENTRIES_BUSY, busy);
+    check_peak("workload: peak after a write in traffic");
+    drain("workload peak");
+    check_peak("workload: peak after the drain");
   endtask
 
   // fence completion latency after the last persist completion of its epoch
@@ -1961,6 +2025,8 @@ module ulu_tb;
   // log full without reclaim, then reclaim
   task automatic test_log_full();
     int rejected = 0;
+    int writes = 1040;
+    void'($value$plusargs("log_full_writes=%d", writes));
     bring_up(10);
     rd_latency_min = 2;
     rd_latency_max = 6;
@@ -1968,7 +2034,7 @@ module ulu_tb;
     pc_latency_max = 8;
     watchdog_cycles = cycle + 80000;
 
-    for (int i = 0; i < 1040; i++) begin
+    for (int i = 0; i < writes; i++) begin
       send(make_write(i % 3 == 2 ? 6 : 5, fresh_offset()));
       if (i % 64 == 63)
         send(make_fence(5));
@@ -2019,6 +2085,9 @@ module ulu_tb;
     model.core_reset();
     status_core_reset = 1'b1;
     enabled = 1'b0;
+    peak_clear_issue = core_fall_cycle;
+    peak_clear_ack = core_rise_cycle;
+    peak_floor = 0;
   endtask
 
   task automatic wait_reg_release();
@@ -2191,6 +2260,7 @@ module ulu_tb;
     reg_expect(REG_WRITE_COUNT, 0, "WRITE_COUNT after a core reset");
     reg_expect(REG_LOG_SEQ, 0, "LOG_SEQ after a core reset");
     reg_expect(REG_ENTRIES_BUSY, 0, "ENTRIES_BUSY after a core reset");
+    check_peak("ENTRIES_PEAK after a core reset in traffic", 0);
     check_region(6);
     wait_cycles(100);
     restart_link(120);
@@ -2343,6 +2413,81 @@ module ulu_tb;
     reset_across_enable();
   endtask
 
+  ulu_request peak_parked[$];
+
+  task automatic park_writes(int count);
+    for (int i = 0; i < count; i++) begin
+      ulu_request write = make_write(persistent_regions[i % 6], fresh_offset());
+      write.park_new = 1'b1;
+      peak_parked.push_back(write);
+      send(write);
+    end
+    foreach (peak_parked[i])
+      wait_condition_new(peak_parked[i], 2000, "ENTRIES_PEAK");
+    wait_cycles(20);
+  endtask
+
+  task automatic release_parked(int count);
+    ulu_request write;
+    for (int i = 0; i < count; i++) begin
+      write = peak_parked.pop_front();
+      void'(release_persist(write, LINE_NEW));
+      wait_resolved(write, 1000, "ENTRIES_PEAK");
+    end
+    wait_cycles(20);
+  endtask
+
+  // ENTRIES_PEAK over the traffic so far, then counts held by parked new lines, read before and after
+  // each change, and a write in the middle of a stream
+  task automatic peak_phases();
+    bit [31:0] busy;
+
+    check_peak("ENTRIES_PEAK after traffic");
+    reg_write_word(REG_ENTRIES_PEAK, 32'hFFFF_FFFF);
+    check_peak("ENTRIES_PEAK loaded with no write in flight", 0);
+
+    park_writes(5);
+    reg_expect(REG_ENTRIES_BUSY, 5, "ENTRIES_BUSY with five writes held");
+    check_peak("ENTRIES_PEAK with five writes held", 5);
+    release_parked(3);
+    reg_expect(REG_ENTRIES_BUSY, 2, "ENTRIES_BUSY after three of five persisted");
+    check_peak("ENTRIES_PEAK after three of five persisted", 5);
+    reg_write_word(REG_ENTRIES_PEAK, 32'h0);
+    check_peak("ENTRIES_PEAK loaded with two writes held", 2);
+    park_writes(4);
+    reg_expect(REG_ENTRIES_BUSY, 6, "ENTRIES_BUSY with six writes held");
+    check_peak("ENTRIES_PEAK with six writes held", 6);
+    release_parked(6);
+    drain("ENTRIES_PEAK held writes");
+    reg_expect(REG_ENTRIES_BUSY, 0, "ENTRIES_BUSY after the held writes");
+    check_peak("ENTRIES_PEAK after the held writes", 6);
+
+    // a burst with slow persist completions fills the tracker, then a sparse stream keeps fewer entries
+    // busy while the write lands, so the write must bring the register down
+    pc_latency_min = 60;
+    pc_latency_max = 120;
+    for (int i = 0; i < 160; i++)
+      send(make_write(persistent_regions[i % 6], fresh_offset()));
+    drain("ENTRIES_PEAK burst");
+    check_peak("ENTRIES_PEAK after a burst");
+    pc_latency_min = 20;
+    pc_latency_max = 40;
+    for (int i = 0; i < 100; i++) begin
+      send(make_write(persistent_regions[i % 6], fresh_offset()));
+      send(make_gap(rng_test.range(8, 16)));
+    end
+    wait_cycles(300);
+    reg_write_word(REG_ENTRIES_PEAK, 32'h0);
+    for (int i = 0; i < 3; i++) begin
+      reg_read_word(REG_ENTRIES_BUSY, busy);
+      check_peak($sformatf("ENTRIES_PEAK after a write in a stream, read %0d", i));
+    end
+    drain("ENTRIES_PEAK stream");
+    check_peak("ENTRIES_PEAK after the stream");
+    pc_latency_min = 6;
+    pc_latency_max = 20;
+  endtask
+
   // every register of the map
   task automatic test_registers();
     bit [31:0] epochs[int];
@@ -2377,6 +2522,7 @@ module ulu_tb;
     reg_expect(REG_FENCE_COUNT, 0, "FENCE_COUNT");
     reg_expect(REG_ERROR_COUNT, 0, "ERROR_COUNT");
     reg_expect(REG_ENTRIES_BUSY, 0, "ENTRIES_BUSY");
+    check_peak("ENTRIES_PEAK at reset", 0);
     foreach (unlisted[i])
       reg_expect(12'(unlisted[i]), 0, "unlisted address");
     reg_expect(12'h001, ID_VALUE, "ID at byte offset 1");
@@ -2515,6 +2661,7 @@ module ulu_tb;
     reg_expect(REG_LOG_SEQ, 32'(model.next_seq()), "LOG_SEQ with a record in flight");
     void'(release_persist(parked, LINE_NEW));
     drain("parked write");
+    peak_phases();
 
     // the host starts the next access in the cycle after reg_ack
     reg_write_word(REG_LOG_RECLAIM, 32'h0000_0100);
@@ -2527,6 +2674,10 @@ module ulu_tb;
     if (!crc32_selftest())
       fail("CRC-32 function fails its check value");
     start_resets();
+`ifdef ULU_RELEASE_1_1
+    $display("bench: built for release 1.1, ENTRIES_PEAK checks are not made and address %h must read 0",
+             REG_ENTRIES_PEAK);
+`endif
     wait (test_name.len() > 0);
     @(posedge clk_core);
     case (test_name)

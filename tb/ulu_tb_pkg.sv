@@ -19,6 +19,7 @@ package ulu_tb_pkg;
   localparam bit [11:0] REG_FENCE_COUNT     = 12'h044;
   localparam bit [11:0] REG_ERROR_COUNT     = 12'h048;
   localparam bit [11:0] REG_ENTRIES_BUSY    = 12'h04C;
+  localparam bit [11:0] REG_ENTRIES_PEAK    = 12'h050;
 
   localparam bit [31:0] ID_VALUE = 32'h554C5501;
 
@@ -955,6 +956,69 @@ package ulu_tb_pkg;
           fail($sformatf("records %0d to %0d skipped: no header line written", 4 * g, 4 * g + 3));
         else if (groups[g].pc < 0)
           fail($sformatf("header line for records from %0d never persisted", 4 * g));
+      end
+    endfunction
+
+    // Tracker entries in use, bounded from the ports. A write surely holds its entry from its old-line read
+    // (or its new line, with no read) until its new line persists, and can hold one only from its first beat
+    // until a few cycles after that persist completion. The largest number of the sure intervals that meet
+    // in cycles low_from to low_to, and of the possible ones in cycles high_from to high_to, are returned.
+    function void entry_bounds(longint low_from, longint low_to, longint high_from, longint high_to,
+                               int release_slack, output int lower, output int upper);
+      longint starts[$];
+      longint ends[$];
+      ulu_request request;
+      ulu_scan scan = new();
+
+      for (int pass = 0; pass < 2; pass++) begin
+        longint from = pass == 0 ? low_from : high_from;
+        longint to = pass == 0 ? low_to : high_to;
+        starts.delete();
+        ends.delete();
+        foreach (requests[i]) begin
+          longint first;
+          longint last;
+          request = requests[i];
+          if (request.kind != ITEM_WRITE || request.sent_cycle < 0)
+            continue;
+          if (pass == 0) begin
+            if (request.rejected)
+              continue;
+            first = request.persistent ? request.read_offer : request.new_offer;
+            if (first < 0)
+              continue;
+            first = first + 1;
+            last = request.new_pc < 0 ? to : request.new_pc - 1;
+          end
+          else begin
+            first = request.sent_cycle;
+            last = request.new_pc >= 0 ? request.new_pc + release_slack :
+                   request.rejected && request.cpl_offer >= 0 ? request.cpl_offer + release_slack : to;
+          end
+          if (first < from)
+            first = from;
+          if (last > to)
+            last = to;
+          if (first <= last) begin
+            starts.push_back(first);
+            ends.push_back(last);
+          end
+        end
+
+        // the most intervals meet at the start of one of them
+        scan.count = 0;
+        foreach (starts[i]) begin
+          scan.last = 0;
+          foreach (starts[j])
+            if (starts[j] <= starts[i] && ends[j] >= starts[i])
+              scan.last++;
+          if (scan.last > scan.count)
+            scan.count = scan.last;
+        end
+        if (pass == 0)
+          lower = int'(scan.count);
+        else
+          upper = int'(scan.count);
       end
     endfunction
 
