@@ -19,6 +19,7 @@ router_session = $(ROUTER) -no_init -exit -threads 8
 SIM := $(SIMULATOR) sim
 
 include tools/equiv.mk
+include tools/equiv_release.mk
 
 # simulator settings for netlists (no timing checks) and for random start states
 SIM_NETLIST_FLAGS := -nospecify
