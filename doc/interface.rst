@@ -221,15 +221,15 @@ Address    Name                  Access  Description
 0x044      ``FENCE_COUNT``       RO      fence completions sent
 0x048      ``ERROR_COUNT``       RO      error completions sent and dropped beats
 0x04C      ``ENTRIES_BUSY``      RO      tracker entries in use
-0x050      ``ENTRIES_PEAK``      RO,     bits 7:0: the largest ``ENTRIES_BUSY`` since the last core reset or
-                                 write   the last write to this address; a write (any data) loads the
-                                 loads   present ``ENTRIES_BUSY``. Added in release 1.2; reads 0 in
-                                         release 1.1.
+0x050      ``ENTRIES_PEAK``      RO/WL   bits 7:0: the largest ``ENTRIES_BUSY`` since the last core reset or
+                                         the last write to this address; a write (any data) loads the
+                                         present ``ENTRIES_BUSY`` (WL: write loads). Added in release 1.2;
+                                         reads 0 in release 1.1.
 =========  ====================  ======  ====================================================================
 
 Every register resets with the core, to 0 unless stated. Counters wrap at 2^32.
 
-``ENTRIES_PEAK`` is updated in the core domain in every ``clk_core`` cycle: it takes ``ENTRIES_BUSY`` when ``ENTRIES_BUSY`` is larger, so it follows a rise of ``ENTRIES_BUSY`` one cycle later. A write to ``ENTRIES_PEAK`` loads the ``ENTRIES_BUSY`` of the cycle in which the write takes effect. Where ``ENTRIES_BUSY`` rises in that same cycle, the write's value is the count before the rise, and the rise is taken in the next cycle, so the register never holds less than the count of the cycle before. A read returns the register as it stands when the read is taken in the core domain, which is one cycle behind ``ENTRIES_BUSY``. A core reset clears it to 0.
+``ENTRIES_PEAK`` is kept in the core domain from a registered copy of ``ENTRIES_BUSY``. In core cycle t+1 the copy holds ``ENTRIES_BUSY`` of cycle t, and the register takes the copy in cycle t+2 when the copy is larger, so it follows a rise of ``ENTRIES_BUSY`` two ``clk_core`` cycles later. A write to ``ENTRIES_PEAK`` executed in core cycle t sets the register to the copy of cycle t, which is ``ENTRIES_BUSY`` of cycle t-1; a larger count in cycle t or later is taken two cycles after it appears. The register therefore never falls below ``ENTRIES_BUSY`` of two cycles earlier. A read returns the register as it stands in the core cycle in which the read executes. A core reset clears it to 0.
 
 Where requests meet
 -------------------

@@ -351,17 +351,22 @@ module ulu_regs_core #(
   );
 
   // Largest count of tracker entries in use since the last core reset or the
-  // last write to ENTRIES_PEAK. A write loads the count of its own cycle; a
-  // larger count in that cycle is taken one cycle later, so the register
-  // follows ENTRIES_BUSY by one cycle.
+  // last write to ENTRIES_PEAK. The count comes from the tracker across the
+  // die and is registered here before it is compared, so the register
+  // follows ENTRIES_BUSY two cycles late, and a write loads the count of the
+  // cycle before it takes effect.
   if (HAS_ENTRIES_PEAK) begin : g_entries_peak
+    logic [7:0] busy_seen;
     logic [7:0] entries_peak;
+
+    always_ff @(posedge clk)
+      busy_seen <= entries_busy;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         entries_peak <= '0;
-      else if ((do_write && select[REG_ENTRIES_PEAK]) || entries_busy > entries_peak)
-        entries_peak <= entries_busy;
+      else if ((do_write && select[REG_ENTRIES_PEAK]) || busy_seen > entries_peak)
+        entries_peak <= busy_seen;
     end
 
     assign peak_read = select[REG_ENTRIES_PEAK] ? entries_peak : 8'd0;
