@@ -371,32 +371,41 @@ def macro_sizes(kit, macros, dbu):
 
 
 def read_spare_plan(path):
+    """Masters and counts of an island, the number of islands and of island units."""
     lines = read_lines(path)
     masters = {}
-    islands = 0
+    islands = units = 0
+    tie = None
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
         if len(words) == 3 and words[2].isdigit():
             masters[words[1]] = int(words[2])
-        elif len(words) == 2 and words[1].isdigit():
+            if words[0] == "tie":
+                tie = words[1]
+        elif len(words) == 2 and words[0] == "islands" and words[1].isdigit():
             islands += int(words[1])
+            units += int(words[1])
+        elif len(words) == 5 and words[0] == "register_port" and words[2].isdigit() and words[3].isdigit():
+            islands += int(words[2])
+            units += int(words[2]) * int(words[3])
         else:
             raise Unreadable(f"cannot read line {number} of {os.path.basename(path)}: {line!r}")
     if not masters or not islands:
         raise Unreadable(f"{os.path.basename(path)} gives no spare kinds or no islands")
-    return masters, islands
+    return masters, tie, islands, units
 
 
 def check_spares(components, plan_path):
-    masters, islands = read_spare_plan(plan_path)
+    masters, tie, islands, units = read_spare_plan(plan_path)
     found = {}
     for name, entry in components.items():
         if name.startswith("spare_"):
             found[entry[0]] = found.get(entry[0], 0) + 1
-    wrong = [f"{master} {found.get(master, 0)} of {count * islands}"
-             for master, count in sorted(masters.items()) if found.get(master, 0) != count * islands]
+    expected = {master: count * (islands if master == tie else units) for master, count in masters.items()}
+    wrong = [f"{master} {found.get(master, 0)} of {count}"
+             for master, count in sorted(expected.items()) if found.get(master, 0) != count]
     wrong += [f"{master} {count} not in the plan" for master, count in sorted(found.items()) if master not in masters]
     total = sum(found.values())
     if wrong:

@@ -27,12 +27,17 @@ foreach line [split [read $channel] "\n"] {
     }
     2 {
       lassign $line key value
-      switch $key {
-        islands { set plan_islands $value }
-        register_port_core { dict set port_islands u_regs.u_core $value }
-        register_port_front { dict set port_islands u_regs.u_front $value }
-        default { utl::error FLW 911 "spares: unknown plan line '$line'" }
+      if {$key ne "islands"} {
+        utl::error FLW 911 "spares: unknown plan line '$line'"
       }
+      set plan_islands $value
+    }
+    5 {
+      lassign $line key unit count size pattern
+      if {$key ne "register_port"} {
+        utl::error FLW 911 "spares: unknown plan line '$line'"
+      }
+      lappend port_islands [list $unit $count $size $pattern]
     }
     default { utl::error FLW 911 "spares: unknown plan line '$line'" }
   }
@@ -142,8 +147,26 @@ foreach entry [lsort -real -decreasing -index 1 $shares] {
   dict incr islands [lindex $entry 0]
   incr given
 }
-dict for {unit count} $port_islands {
-  dict incr islands $unit $count
+
+# islands to make: unit, count, size in island units, points to centre them on
+set specs {}
+foreach unit [lsort [dict keys $islands]] {
+  if {[dict get $islands $unit] > 0} {
+    lappend specs [list $unit [dict get $islands $unit] 1 [dict get $places $unit]]
+  }
+}
+foreach entry $port_islands {
+  lassign $entry unit count size pattern
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend points [$inst getLocation]
+    }
+  }
+  if {![llength $points]} {
+    utl::error FLW 912 "spares: no register matches $pattern"
+  }
+  lappend specs [list $unit $count $size $points]
 }
 
 # Island centres by k-means over the unit's cells, each moved onto the
@@ -202,13 +225,10 @@ set per_row 6
 set island 0
 set report {}
 set added {}
-foreach unit [lsort [dict keys $islands]] {
-  set count [dict get $islands $unit]
-  if {$count == 0} {
-    continue
-  }
+foreach spec $specs {
+  lassign $spec unit count size points
   set clock_net [[$block findBTerm [expr {$unit eq "u_regs.u_front" ? "clk_reg" : "clk_core"}]] getNet]
-  foreach centre [island_centres [dict get $places $unit] $count] {
+  foreach centre [island_centres $points $count] {
     lassign $centre cx cy
     set prefix [format spare_%02d $island]
     set low [odb::dbNet_create $block ${prefix}_low]
@@ -216,10 +236,10 @@ foreach unit [lsort [dict keys $islands]] {
     foreach entry $kinds {
       lassign $entry kind master_name number
       set master [$db findMaster $master_name]
-      for {set index 0} {$index < $number} {incr index} {
+      for {set index 0} {$index < ($kind eq "tie" ? $number : $number * $size)} {incr index} {
         set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
         set x [expr {$cx + ($slot % $per_row - $per_row / 2) * $column}]
-        set y [expr {$cy + ($slot / $per_row - 2) * $row_height}]
+        set y [expr {$cy + ($slot / $per_row - 2 * $size) * $row_height}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr slot
@@ -245,13 +265,13 @@ foreach unit [lsort [dict keys $islands]] {
       }
     }
     $low setDoNotTouch 1
-    lappend report [format "%s %s %.2f %.2f %s" $prefix $unit [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [$clock_net getName]]
+    lappend report [format "%s %s %d %.2f %.2f %s" $prefix $unit $size [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [$clock_net getName]]
     incr island
   }
 }
 
 set channel [open $::env(RESULTS_DIR)/spares.txt w]
-puts $channel "island unit x_um y_um clock"
+puts $channel "island unit size x_um y_um clock"
 puts $channel [join $report "\n"]
 puts $channel ""
 puts $channel "kind count"
