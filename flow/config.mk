@@ -55,6 +55,11 @@ export PORT_ROUTE_HOLD_UNCERTAINTY = 18
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+# port registers whose clock comes more than this (ps) ahead of the port
+# registers' mean at the tree stage get a buffer of their own; sign-off's
+# bound on the spread is 35.7 ps, and its extraction read early registers
+# up to 22 ps further ahead than the tree stage's estimate
+export PORT_EARLY_LIMIT = 16
 # small leaf clusters keep clock pins under 60 ps of slew at the typical corner
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20

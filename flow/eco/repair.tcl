@@ -89,16 +89,12 @@ proc slower_master {name} {
 }
 set data_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} {
+  if {![regexp {^(clk_|rst_|scan_en|test_mode)} [get_full_name $port]]} {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+# the scan chains' ends count too, as the sign-off counts them
+set data_outputs [all_outputs]
 set port_clock_pins {}
 foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to $data_outputs -startpoints_only -flat]] {
   set inst [$pin instance]

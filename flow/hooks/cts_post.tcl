@@ -198,6 +198,43 @@ foreach entry $::macro_clock_pins {
     $inst_name $pin $hold $setup $chosen [expr {[llength $taps] - 1}] [[lindex $taps $chosen] getName]]
 }
 puts "clock tree: $moved macro clock pins tapped earlier"
+
+# Port registers clocked far ahead of the others get a buffer of their own
+# in front of the clock pin. The scan chains' ends count as port registers
+# too, as the sign-off counts them in the functional mode. The port budgets count from the mean arrival of
+# the port registers, and their spread is bounded at 5% of the period, while
+# the timing ECO can only swap thresholds: an early register behind RVT
+# buffers has no slower one left. The buffer is LVT, so that the ECO can
+# still move it either way.
+set port_data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk_|rst_|scan_en|test_mode)}]
+set port_data_outputs [lmap port [all_outputs] { get_full_name $port }]
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from [get_ports $port_data_inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $port_data_outputs] -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {$inst eq "NULL" || ![string match SDF* [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+  if {[get_full_name [get_property $clock_pin clocks]] eq "clk_core"} {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+set arrivals {}
+dict for {name pin} $port_clock_pins {
+  dict set arrivals $name [get_property $pin arrival_max_rise]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set delayed 0
+dict for {name arrival} $arrivals {
+  if {$arrival < $port_mean - $::env(PORT_EARLY_LIMIT)} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [dict get $port_clock_pins $name] \
+      -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
+    puts [format "clock tree: port register clock %s %+.1f ps from the mean, delayed" $name [expr {$arrival - $port_mean}]]
+    incr delayed
+  }
+}
+puts [format "clock tree: %d of %d port registers delayed, mean arrival %.1f ps" $delayed [dict size $arrivals] $port_mean]
 repair_clock_nets
 detailed_placement
 read_constraints
