@@ -10,10 +10,13 @@ FINAL := $(BUILD)/flow/final
 VIEWS := $(BUILD)/flow/views
 ECO := $(BUILD)/flow/eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+# the layout that is handed off: release 1.2, the base changed in metal alone
+HANDOFF := $(BUILD)/flow/metal_eco
 EXTRACTOR ?= openroad -no_init -exit -threads 8
 MACRO_LEF_FILES = $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 include flow/eco/eco.mk
+include flow/metal_eco/metal_eco.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 $(shell mkdir -p $(STAMPS) $(SAVED) $(SYNTH_DIR))
@@ -140,22 +143,22 @@ eco: final
 	  cp $(ECO_RESULTS)/6_final.def $(ECO)/$(TOP).def && \
 	  $(call extract,$(ECO)/$(TOP).def,$(ECO)/$(TOP).spef) > $(ECO)/extract_final.log 2>&1)
 
-# hand-off views of the ECO layout: Liberty for each corner, LEF, netlist,
+# hand-off views of the layout that is handed off: Liberty for each corner, LEF, netlist,
 # SPEF, SDC of each mode, GDS, pin order
-views: eco
-	$(call stage,views,eco,$(VIEW_INPUTS),routing,$(VIEWS)/$(TOP).gds, \
+views: metal-eco
+	$(call stage,views,metal_eco,$(VIEW_INPUTS),routing,$(VIEWS)/$(TOP).gds, \
 	  rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
 	  grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/$(TOP)_views.sdc && \
-	  cp $(ECO)/$(TOP).spef $(VIEWS)/$(TOP).spef && \
+	  cp $(HANDOFF)/$(TOP).spef $(VIEWS)/$(TOP).spef && \
 	  for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC=$(abspath $(VIEWS)/$(TOP)_views.sdc) VIEW_SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
-	      DB_FILE=$(abspath $(ECO)/$(TOP).odb) $(router_session) flow/export/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	      DB_FILE=$(abspath $(HANDOFF)/$(TOP).odb) $(router_session) flow/export/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 	    grep -h "worst slack" $(VIEWS)/$$corner.log | sed "s/^/$$corner: /"; \
 	  done && \
-	  VIEW_DIR=$(abspath $(VIEWS)) DB_FILE=$(abspath $(ECO)/$(TOP).odb) $(router_session) flow/export/abstract.tcl > $(VIEWS)/abstract.log 2>&1 && \
+	  VIEW_DIR=$(abspath $(VIEWS)) DB_FILE=$(abspath $(HANDOFF)/$(TOP).odb) $(router_session) flow/export/abstract.tcl > $(VIEWS)/abstract.log 2>&1 && \
 	  grep -h "^abstract:" $(VIEWS)/abstract.log | tail -n 1 && \
 	  cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc && cp constraints/scan_shift.sdc $(VIEWS)/$(TOP)_scan_shift.sdc && \
-	  cp $(ECO)/$(TOP).gds $(VIEWS)/$(TOP).gds)
+	  cp $(HANDOFF)/$(TOP).gds $(VIEWS)/$(TOP).gds)
 
 .PHONY: synth floorplan place cts route final eco views
 
@@ -171,7 +174,7 @@ view-arcs: views
 	@test -f $(SIGNOFF_RUN)/layout/final.odb || { echo "view-arcs: no sign-off layout in $(SIGNOFF_RUN)" >&2; exit 1; }
 	@python3 -c 'import hashlib, json, sys; ran = json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]); \
 	  sys.exit(0 if ran == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "view-arcs: the sign-off run in $(SIGNOFF_RUN) judged another layout")' \
-	  $(SIGNOFF_RUN)/report.json $(ECO)/$(TOP).def
+	  $(SIGNOFF_RUN)/report.json $(HANDOFF)/$(TOP).def
 	rm -rf $(ARCS) && mkdir -p $(ARCS)
 	for corner in SS TT FF; do \
 	  for side in flat view; do \
@@ -188,18 +191,18 @@ view-arcs: views
 
 .PHONY: view-arcs
 
-# the README's layout picture, drawn from the ECO layout's GDS
-picture: eco
-	PICTURE_GDS=$(abspath $(ECO)/$(TOP).gds) PICTURE_PNG=$(abspath doc/figures/layout.png) \
+# the README's layout picture, drawn from the GDS of the layout that is handed off
+picture: metal-eco
+	PICTURE_GDS=$(abspath $(HANDOFF)/$(TOP).gds) PICTURE_PNG=$(abspath doc/figures/layout.png) \
 	  $${PYTHON_EXE:-python3} flow/export/picture.py
 
 .PHONY: picture
 
-# placed cells of the ECO layout by the step that made them, held to the
+# placed cells of the layout that is handed off by the step that made them, held to the
 # release's bound on placed standard cells (taps, fill and macros left out)
 PLACED_CELL_LIMIT ?= 88000
-cells-by-origin: eco
-	DEF_FILE=$(abspath $(ECO)/$(TOP).def) BREAKDOWN_FILE=$(abspath $(ECO)/cells_by_origin.txt) PLACED_CELL_LIMIT=$(PLACED_CELL_LIMIT) \
+cells-by-origin: metal-eco
+	DEF_FILE=$(abspath $(HANDOFF)/$(TOP).def) BREAKDOWN_FILE=$(abspath $(HANDOFF)/cells_by_origin.txt) PLACED_CELL_LIMIT=$(PLACED_CELL_LIMIT) \
 	  openroad -exit -no_init flow/export/breakdown.tcl
 
 .PHONY: cells-by-origin

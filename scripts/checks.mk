@@ -2,13 +2,15 @@ CHECKS := $(BUILD)/checks
 KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_MACROS := fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
 ECO_DIR := $(BUILD)/flow/eco
+# the layout that is handed off, release 1.2
+HANDOFF_DIR := $(BUILD)/flow/metal_eco
 
 OPENROAD ?= openroad
 TIMER ?= sta
 CHECK_TIMEOUT ?= 1800
 
 # threshold mix
-VT_MIX_DEF ?= $(ECO_DIR)/$(TOP).def
+VT_MIX_DEF ?= $(HANDOFF_DIR)/$(TOP).def
 VT_MIX_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(CHECK_MACROS),$(KIT)/lef/$(macro).lef)
@@ -21,8 +23,8 @@ check-vt-mix:
 	if [ $$status -eq 0 ] && tail -1 $(CHECKS)/vt_mix.log | grep -qx PASS; then echo PASS; else echo FAIL; exit 1; fi
 
 # clock tree figures at both corners
-CLOCK_NETLIST ?= $(ECO_DIR)/$(TOP).v
-CLOCK_SPEF ?= $(ECO_DIR)/$(TOP).spef
+CLOCK_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
+CLOCK_SPEF ?= $(HANDOFF_DIR)/$(TOP).spef
 CLOCK_SDC ?= constraints/func.sdc
 CLOCK_PORTS ?= fab_* mc_* reg_*
 corner_libs = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
@@ -59,7 +61,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 	mv $@.new $@
 
 # four-state simulation after reset
-FOUR_STATE_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FOUR_STATE_NETLIST ?= $(BUILD)/resynth/$(TOP).v
 CHECK_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
 CELL_RTL_MODELS := $(sort $(wildcard tb/cells/*.sv))
@@ -73,7 +75,7 @@ check-four-state: $(CELL_MODELS)
 	  $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE_NETLIST) tests/four_state_tb.sv
 
 # scan shift through every chain
-SCAN_NETLIST ?= $(ECO_DIR)/$(TOP).v
+SCAN_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(BUILD)/flow/db/scan_chains.txt
 
 check-scan-shift: $(CELL_MODELS)
@@ -166,7 +168,7 @@ check-eco-selftest:
 
 # each planted layout fault must fail its own item and name what was planted
 LAYOUT_SELFTEST := $(CHECKS)/selftest/layout
-LAYOUT_SELFTEST_DEF ?= $(ECO_DIR)/$(TOP).def
+LAYOUT_SELFTEST_DEF ?= $(HANDOFF_DIR)/$(TOP).def
 LAYOUT_FAULT_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(wildcard $(KIT)/lef/asap7sc7p5t_DFF*.lef $(KIT)/lef/asap7sc7p5t_DFH*.lef)
 LAYOUT_CASES := reserved_signal:check_rules:reserved reserved_supply:check_rules:reserved \

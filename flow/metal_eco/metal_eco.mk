@@ -1,0 +1,93 @@
+# Release 1.2: ENTRIES_PEAK added to the signed-off base layout in metal alone
+
+RESYNTH_DIR := $(BUILD)/resynth
+RESYNTH := $(RESYNTH_DIR)/$(TOP).v
+RESYNTH_FILES = $(call design_field,design.json,files)
+RESYNTH_DEFINES = $(call design_field,design.json,defines)
+METAL_ECO := $(BUILD)/flow/metal_eco
+METAL_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/metal_eco
+METAL_ECO_KIT := $(FLOW_HOME)/platforms/asap7
+METAL_ECO_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(firstword $(sort $(wildcard $(METAL_ECO_KIT)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*))))
+METAL_ECO_LEFS = $(METAL_ECO_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(METAL_ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+
+# The changed nets may use the signal layers, M1 to M7 with V1 to V6; every
+# other net keeps its wires on every layer. Limited to M5, the router left
+# about 80 violations after 24 iterations among the held wires, and M8 and
+# M9 carry the supply grid alone.
+ECO_BOTTOM_LAYER = M2
+ECO_TOP_LAYER = M7
+# router iterations in a pass, and passes that free the held nets that the
+# violations of the pass before name; the pass with the fewest violations is
+# kept, the later one of equals, and the sign-off's routing check judges it
+ECO_ROUTE_ITERATIONS = 24
+ECO_ROUTE_PASSES = 4
+
+METAL_ECO_INPUTS = flow/metal_eco/metal_eco.mk flow/metal_eco/patch.sv flow/metal_eco/patch.sdc tools/tools.mk flow/metal_eco/points.txt \
+	flow/metal_eco/spare_lib.py flow/metal_eco/patch_cells.py flow/metal_eco/apply.tcl flow/metal_eco/hold.tcl \
+	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl \
+	flow/eco/extract.tcl flow/spares/plan.txt
+
+# the new RTL, synthesized as the reference netlist of the metal-only layout
+resynth:
+	$(call stage,resynth,none,design.json $(RESYNTH_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,synthesis,$(RESYNTH), \
+	  mkdir -p $(RESYNTH_DIR) && \
+	  $(call synthesize,$(TOP),$(RESYNTH),constraints/func.sdc,$(RESYNTH_FILES),$(RESYNTH_DEFINES)) > $(RESYNTH_DIR)/$(TOP).log 2>&1 && \
+	  grep -h "FLOW-040" $(RESYNTH_DIR)/$(TOP).log)
+
+metal_eco_env = LEF_FILES='$(METAL_ECO_LEFS)' ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
+# The patch is mapped onto the spares' masters, rewired into the base
+# database, and its nets routed with every other net held; the routed nets
+# are spliced into the base layout's DEF.
+metal-eco: eco
+	$(call stage,metal_eco,eco,$(METAL_ECO_INPUTS),routing,$(METAL_ECO)/$(TOP).def, \
+	  rm -rf $(METAL_ECO) $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO)/route $(METAL_ECO_RESULTS) \
+	    $(FLOW_WORK)/logs/asap7/$(TOP)/metal_eco $(FLOW_WORK)/reports/asap7/$(TOP)/metal_eco && \
+	  python3 flow/metal_eco/spare_lib.py $(METAL_ECO)/spares.lib flow/spares/plan.txt $(METAL_ECO_LIBS) && \
+	  $(call synthesize_patch,ulu_metal_eco_patch,$(METAL_ECO)/spares.lib,$(METAL_ECO)/patch.v,flow/metal_eco/patch.sv,flow/metal_eco/patch.sdc) \
+	    > $(METAL_ECO)/patch.log 2>&1 && \
+	  python3 flow/metal_eco/patch_cells.py $(METAL_ECO)/patch.v $(METAL_ECO)/patch.tcl && \
+	  $(metal_eco_env) DB_IN=$(abspath $(ECO)/$(TOP).odb) PLATFORM_DIR=$(METAL_ECO_KIT) PATCH_TCL=$(abspath $(METAL_ECO)/patch.tcl) \
+	    POINTS=flow/metal_eco/points.txt REPORT_DIR=$(abspath $(METAL_ECO)) GUIDES_OUT=$(abspath $(METAL_ECO)/route/eco.guide) \
+	    DEF_OUT=$(abspath $(METAL_ECO)/patched.def) CHANGED_OUT=$(abspath $(METAL_ECO)/changed.txt) \
+	    REPORT_FILE=$(abspath $(METAL_ECO)/spares_used.txt) \
+	    $(router_session) flow/metal_eco/apply.tcl > $(METAL_ECO)/apply.log 2>&1 && \
+	  tail -n 1 $(METAL_ECO)/apply.log && \
+	  touch $(METAL_ECO)/route/free.txt && best=-1 && \
+	  for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
+	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/patched.def) CHANGED_NETS=$(abspath $(METAL_ECO)/changed.txt) \
+	      FREE_NETS=$(abspath $(METAL_ECO)/route/free.txt) ROUTE_NETS_OUT=$(abspath $(METAL_ECO)/route/nets.txt) \
+	      DEF_OUT=$(abspath $(METAL_ECO)/route/held.def) \
+	      $(router_session) flow/metal_eco/hold.tcl > $(METAL_ECO)/route/hold_$$pass.log 2>&1 || exit 1; \
+	    python3 flow/metal_eco/guides.py $(METAL_ECO)/route/eco.guide $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/nets.guide \
+	      $(ECO_TOP_LAYER) || exit 1; \
+	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/held.def) GUIDES=$(abspath $(METAL_ECO)/route/nets.guide) \
+	      CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) DRC_OUT=$(abspath $(METAL_ECO)/route/drc_$$pass.rpt) \
+	      DEF_OUT=$(abspath $(METAL_ECO)/route/routed.def) \
+	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/route.tcl > $(METAL_ECO)/route/route_$$pass.log 2>&1 || exit 1; \
+	    violations=$$(grep -c "violation type" $(METAL_ECO)/route/drc_$$pass.rpt); \
+	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets and $$violations violations"; \
+	    if [ $$best -lt 0 ] || [ $$violations -le $$best ]; then \
+	      best=$$violations; cp $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/best.def; cp $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/best_nets.txt; \
+	    fi; \
+	    if [ $$violations -eq 0 ]; then break; fi; \
+	    python3 flow/metal_eco/free_nets.py $(METAL_ECO)/route/drc_$$pass.rpt $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/free.txt; \
+	  done && \
+	  echo "metal-eco: the route kept has $$best violations" && \
+	  python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/best.def $(METAL_ECO)/route/best_nets.txt \
+	    $(METAL_ECO_RESULTS)/6_final.def && \
+	  $(FLOW_MAKE) FLOW_VARIANT=metal_eco do-gds && \
+	  $(metal_eco_env) DEF_FILE=$(METAL_ECO_RESULTS)/6_final.def DB_OUT=$(abspath $(METAL_ECO)/$(TOP).odb) \
+	    NETLIST_OUT=$(abspath $(METAL_ECO)/$(TOP).v) $(router_session) flow/metal_eco/finish.tcl > $(METAL_ECO)/finish.log 2>&1 && \
+	  cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO)/$(TOP).gds && cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO)/$(TOP).def && \
+	  $(call extract,$(METAL_ECO)/$(TOP).def,$(METAL_ECO)/$(TOP).spef) > $(METAL_ECO)/extract.log 2>&1 && \
+	  for corner in SS FF; do \
+	    $(metal_eco_env) TIMING_CORNER=$$corner DEF_FILE=$(abspath $(METAL_ECO)/$(TOP).def) SPEF_FILE=$(abspath $(METAL_ECO)/$(TOP).spef) \
+	      LEDUC_SDC=$(abspath constraints/func.sdc) $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/timing.tcl \
+	      > $(METAL_ECO)/timing_$$corner.txt 2>&1 || exit 1; \
+	    grep -h "^metal ECO timing" $(METAL_ECO)/timing_$$corner.txt; \
+	  done)
+
+.PHONY: resynth metal-eco

@@ -1,0 +1,40 @@
+// Release 1.2's ENTRIES_PEAK register and its read, written against the base
+// layout's nets. Register outputs come in as the QN nets of the base flops,
+// and the read data's old D nets come in as they are.
+module ulu_metal_eco_patch (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [7:0] entries_busy_n,
+  input  logic [2:0] state_n,
+  input  logic       access_write_n,
+  input  logic [9:0] access_addr_n,
+  input  logic [7:0] read_data_old,
+  output logic [7:0] read_data_new
+);
+
+  localparam logic [2:0] EXECUTE          = 3'd2;
+  localparam logic [9:0] REG_ENTRIES_PEAK = 10'd20;
+
+  logic [7:0] busy_seen;
+  logic       do_write;
+  logic       select_peak;
+  logic [7:0] entries_peak;
+
+  assign do_write     = (~state_n == EXECUTE) && !access_write_n;
+
+  always_ff @(posedge clk)
+    select_peak <= (~access_addr_n == REG_ENTRIES_PEAK);
+
+  always_ff @(posedge clk)
+    busy_seen <= ~entries_busy_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entries_peak <= '0;
+    else if ((do_write && select_peak) || busy_seen > entries_peak)
+      entries_peak <= busy_seen;
+  end
+
+  assign read_data_new = read_data_old | ({8{select_peak && access_write_n}} & entries_peak);
+
+endmodule
