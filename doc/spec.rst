@@ -276,3 +276,49 @@ Timing ECO
 ----------
 
 The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor, swaps threshold voltages on the clock buffers of port registers whose clock arrives more than 30 ps off the port registers' mean, on the paths whose setup slack is under 10 ps and, towards a slower threshold, on the hold paths under 3 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. That is the layout that is handed off, and ``signoff/leduc_ulu.toml`` judges it. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO times SS, TT and FF, and stops if any change is more than a threshold swap or if setup or hold stays under zero. The hand-off views and the project's own checks are made from the ECO layout.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later fix can go in by changing metal alone. They are placed by ``flow/spares/insert.tcl`` right after global placement, before the scan chains are stitched, from the plan in ``flow/spares/plan.txt``.
+
+Mix. An island holds 24 cells and one tie cell, a large one four times the cells and one tie cell:
+
+============  ==========================  =====  ==============================================
+Kind          Master                      Count  Use
+============  ==========================  =====  ==============================================
+``nand2``     ``NAND2x1_ASAP7_75t_L``     4      any logic, with ``nor2`` and ``inv``
+``nor2``      ``NOR2x1_ASAP7_75t_L``      4      any logic
+``inv``       ``INVx1_ASAP7_75t_L``       4      polarity, since flops give only QN
+``buf``       ``BUFx2_ASAP7_75t_L``       2      a long new net, or a hold fix
+``aoi21``     ``AOI21x1_ASAP7_75t_L``     2      an enable or a term added to a next state
+``oai21``     ``OAI21x1_ASAP7_75t_L``     2      the same with the other polarity
+``aoi22``     ``AOI22x1_ASAP7_75t_L``     1      a two-way select (a multiplexer bit)
+``xor2``      ``XOR2x1_ASAP7_75t_L``      1      a compare or a parity bit
+``xnor2``     ``XNOR2x1_ASAP7_75t_L``     1      the same with the other polarity
+``flop``      ``SDFHx1_ASAP7_75t_L``      3      a new register bit
+``tie``       ``TIELOx1_ASAP7_75t_L``     1      holds every spare input low
+============  ==========================  =====  ==============================================
+
+The kit has no multiplexer cell, so a select is an ``aoi22`` with an inverter or two NAND levels. Drives are x1, the smallest that the flow allows, and the threshold is LVT, as for the flops, so that a spare on a long net is not the slow end of a path. Counts follow what a typical register or control fix needs: about twice as many two-input gates and inverters as complex gates, and one flop to about eight gates.
+
+Number. 28 islands are spread in proportion to the logic of each unit. The register port, whose registers are the part of the block that firmware reaches and the most likely to change, gets two islands of four times the size at its read data (centred on the ``cross_rdata`` registers, where a new register joins the read mux) and one of the normal size in its ``clk_reg`` front end. A register added there needs a copy of its source, the register itself, a compare or an update and a read term: ENTRIES_PEAK, for example, takes 17 flops and about 90 gates. An island spread by k-means over the whole register core would land up to 100 um from the read mux, and cells that far apart cannot form a path of eight gates at 1.4 GHz. The 31 islands hold 888 spare cells and 31 tie cells, 1.2% of the 78,708 placed cells of release 1.1. Counted by kind: 148 each of ``nand2``, ``nor2`` and ``inv``, 74 each of ``buf``, ``aoi21`` and ``oai21``, 37 each of ``aoi22``, ``xor2`` and ``xnor2``, 111 flops and 31 ties. The flow check counts them by kind in the final layout.
+
+Placement. Synthesis is flat, so a cell's unit is known from register names alone. Every other cell takes the unit of most of its neighbours on nets of up to 32 pins, pass by pass outward from the registers. Each unit's islands are centred by k-means over its cells (the register port's large ones over its read-data registers), and each centre is moved onto the nearest cell of the unit, so that no island lands on a macro, in the keep-out or in a channel. The cells of an island are put in a block of six columns around the centre (five rows, or twenty for a large island) and legalised by the detailed placer with everything else, so they keep the padding of the padded masters and stay out of every blockage. Routing tracks are not reserved over them.
+
+Names and ties. Cells are named ``spare_NN_KIND_I`` (island ``NN``), the tie cell ``spare_NN_tie_0`` and its net ``spare_NN_low``. Every gate input and each flop's D input is on the tie net, every gate output is open, and the gates, tie cells and tie nets are dont_touch from the start, so that no repair buffers, resizes or removes them.
+
+Spare flops. A spare flop is clocked from the clock root of its island's domain (``clk_core``, or ``clk_reg`` in the front end's island) before the tree is built, so the tree builder balances it with the other sinks, and the clock check and sign-off judge its skew. It is stitched into the nearest scan chain like every other flop, so that a flop that a fix uses is already on a chain and shifts. Its QN drives the next scan input. The spare flops are set dont_touch only after global routing, because the tree builder and the hold repair of the scan paths connect to their pins, and a dont_touch flop stops them.
+
+What the spares cost is given in the run record of release 1.2.
+
+Metal-only changes
+------------------
+
+A change to the function after the base layers are fixed is made by ``make metal-eco`` (``flow/metal_eco``) on the routed, signed-off base layout (``build/flow/eco``). The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). Its flops map onto spare flops of the right clock. The patch takes the fewest islands nearest to its centre that hold every master it needs, because the islands lie far apart against what an x1 gate drives in a cycle, and within them each patch cell takes the nearest free spare to where its connections pull it. Where a port's value is also carried by buffers of the base layout, the copy nearest to its new loads is used, but never the output of a hold buffer. After routing, the patched layout is extracted and timed at SS and FF, and the report goes to the run record. Only the spares' pins, the patch's nets, the nets that gain or lose a pin and the tie nets change, and no base cell is added, moved, resized or removed.
+
+Routing. The wires of every changed net are taken out and the whole layout is global-routed incrementally, which gives the changed nets guides around the existing wires. Every other net is then held: in a scratch copy of the layout its wires and vias become fixed shapes of a special net, and only the changed nets are routed, by OpenROAD's detailed router, since the flow's own router moved or crossed the wires of other nets in each way that it was tried (run record of release 1.2). A pass that leaves violations frees the held nets that they name, as long as all their wires lie within the change's layers, and routes again, up to four passes. The routed nets are then spliced into the base layout's DEF, so every other net keeps its wires exactly.
+
+Layers. The changed nets may use M1 to M7 and V1 to V6. Confined to M5 and below, the router still left about 80 violations among the held wires after 24 iterations, because the patch's nets run between the register port and the tracker across the densest part of the die. M8 and M9 carry the supply grid alone, so they and V7 and V8 never change, and the release 1.2 sign-off holds them in its ``[frozen]`` table with the base layers, pins, pin order and outline. The M6 and M7 reserved tracks are blockages in the layout, so the new wires keep off them. In a mask set this means that the metal and via masks from M1 to M7 are made again, and the base layers and the top four masks are kept.
+
+The equivalence of the patched layout with the resynthesized netlist and with the new RTL is the check of the patch, made by the sign-off.
