@@ -1,7 +1,7 @@
 Leduc-ULU verification checks
 =============================
 
-Leduc-ULU is signed off by the sign-off command, which runs the testbench, equivalence, timing and the layout checks. The checks below judge the timing ECO's layout (``build/flow/eco``), which is the block as handed off. Four short scripts of the project cover what that command does not measure. Each runs from the project root through a make target in ``scripts/checks.mk``, prints one line per item and a last line of ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing input file, a report that cannot be read, a line that cannot be parsed and a run that exceeds ``CHECK_TIMEOUT`` (1800 s) all count as failures. Work files go to ``build/checks``.
+Leduc-ULU is signed off by the sign-off command, which runs the testbench, equivalence, timing and the layout checks. The checks below judge the release 1.2 layout (``build/flow/metal_eco``), the base layout changed in metal alone, which is the block as handed off. The flow check judges the base layout's flow reports. Four short scripts of the project cover what that command does not measure. Each runs from the project root through a make target in ``scripts/checks.mk``, prints one line per item and a last line of ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing input file, a report that cannot be read, a line that cannot be parsed and a run that exceeds ``CHECK_TIMEOUT`` (1800 s) all count as failures. Work files go to ``build/checks``.
 
 ===========================  ==============================  =======================================================
 Target                       Script                          Input
@@ -105,22 +105,58 @@ The allowed unread inputs and the reset crossings are read from ``signoff/leduc_
 Equivalence
 -----------
 
-``make equiv`` proves the ECO layout's netlist (``build/flow/eco/leduc_ulu.v``) equal to the RTL of ``design.json`` with both clocks. The macros are compared at their pins. The scan chains exist only in the layout, so ``scan_en`` is held at 0 and ``scan_out`` is taken off both designs. Only a proof passes: a difference, a run without an answer and a refused input all fail. ``make equiv-selftest`` changes one gate of a copy of the netlist and passes only when the difference is found. The tool settings are described in ``tools/README.rst``.
+``make equiv`` proves the netlist of the release 1.2 layout (``build/flow/metal_eco/leduc_ulu.v``) equal to the RTL of ``design.json`` with both clocks. The macros are compared at their pins. The scan chains exist only in the layout, so ``scan_en`` is held at 0 and ``scan_out`` is taken off both designs. Only a proof passes: a difference, a run without an answer and a refused input all fail. ``make equiv-selftest`` changes one gate of a copy of the netlist and passes only when the difference is found. The tool settings are described in ``tools/README.rst``.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-release`` compares release 1.1's RTL (commit 3a652bf) with release 1.0's (commit 1a4cac1) in the functional mode, with ``scan_en`` and ``test_mode`` held at 0. Both releases are taken from the repository with ``git archive``, so the target does not depend on the working tree. The block is compared unit by unit, because one search over the whole block found no relation between the registers within 1,665 s. Each of the seven units below the top (``ulu_ingress``, ``ulu_tracker``, ``ulu_tracker_media``, ``ulu_record``, ``ulu_buffers``, ``ulu_epoch``, ``ulu_regs``) is synthesized from release 1.1 and proved twice. The netlist is first proved equal to release 1.1's RTL with the clock gates kept as cells. A copy of it is then proved equal to release 1.0's RTL with every clock gate taken as the enable of the registers behind it. The two proofs chain. The top is proved the same way with the seven units as black boxes compared at their pins. Every unit's resets are held low together for 4 ``clk`` ticks at the start, and the top's for 16 ticks. The units that release 1.0 builds without a ``scan_en`` port (``ulu_ingress``, ``ulu_tracker_media``, ``ulu_record``, ``ulu_regs``) have that port tied to 0 in the release 1.1 copy, and the top's connections to it are removed.
+
+The clock gate (``ICGx1_ASAP7_75t_L``) is a latch that is open while the clock is low, followed by an AND with the clock. With ``scan_en`` at 0, the gated clock rises exactly on the clock edges before which ``ENA`` was 1, and it cannot rise while the clock is high. A register on the gated clock therefore loads exactly when an enable register with the same enable would, provided that ``ENA`` meets the gate's setup check, which timing covers. A macro acts on an edge of a clock pin only while that port's enable pin is high (``ce_in`` on the SRAMs, ``wen_in`` for ``wclk`` and ``ren_in`` for ``rclk`` on the register files), and its state and read data hold otherwise. A gated macro port is therefore equal to an always-clocked one with the enable pin ``enable & (ENA | SE)``. ``scripts/macro_clock_enables.py`` makes this change in the proof copy of each netlist. It ties each gated macro clock pin to the gate's own clock and inserts the AND and OR cells. Release 1.1 and release 1.0 are then equal at the macro pins when, on every clock edge after the reset, the effective enable of each port is the same in both releases and every other input pin of the macro is the same. The check compares every pin on every edge, which is stricter than required.
+
+The following are taken as given: the gate's latch behaviour as the kit's Liberty states it, the macro behaviour of the models in ``tb/macros``, and a power-up in which both reset ports are asserted together for at least their minimum lengths, so that every unit sees all of its resets low together for 4 ticks. Registers without a reset, and macro contents, may power up in any state (mode ``replace``). Glitches and clock crossings are not judged, because both clocks are listed with ``control_rule: off``.
+
+=============================  ======================  ===============================
+Unit                           Gated macro clock pins  Release 1.1 against release 1.0
+=============================  ======================  ===============================
+``ulu_ingress``                4                       proved, 25 s
+``ulu_tracker``                0                       no answer, 1,328 s (exit 2)
+``ulu_tracker_media``          2                       proved, 5 s
+``ulu_record``                 0                       proved, 1 s
+``ulu_buffers``                32                      proved, 29 s
+``ulu_epoch``                  0                       proved, 7 s
+``ulu_regs``                   0                       proved, 1 s
+``leduc_ulu``, units as boxes  0                       proved, 1 s
+=============================  ======================  ===============================
+
+Every netlist was proved equal to release 1.1's RTL within 5 s. The whole run takes 24 minutes on 4 threads, 22 of them on ``ulu_tracker``. Because ``ulu_tracker`` has no answer, ``make equiv-release`` ends with ``FAIL``.
+
+``make equiv-release-selftest`` changes the enable of the log write-data gate in ``ulu_buffers_sched.sv`` from ``old_beat_valid`` to ``hdr_valid`` and proves ``ulu_buffers`` alone. It passes only when the netlist still matches the changed RTL and the comparison with release 1.0 ends with a difference. The difference was found in 25 s, at ``u_sched.g_log[0].u_sram.u_macro.wd_in[127]``.
 
 Surviving mutants
 -----------------
 
-The sign-off's mutant check of sign-off runs 55 and 60 (release 1.1 RTL, before and after the reset bypass change, which drew the same mutants) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The testbench is locked from release 1.1 on, so the three survivors that are not equivalent have no test yet and are listed misses.
+The sign-off's mutant check of sign-off runs 55 and 60 (release 1.1 RTL, before and after the reset bypass change, which drew the same mutants) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. For release 1.2 each of the three survivors was written by hand into a copy of the RTL and run through all twelve runs of the new testbench. The sign-off's mutant check of run 63 (release 1.1 RTL, the release 1.2 testbench) caught 29 of 30 mutants and 18 of 20 control mutants: the free list's survivor is now caught, but only because the resets run's own check of where its core resets fall fails on the shifted cycles (``no core reset fell in clk_reg cycle 7``), not by a functional check. The ring's two survivors are not caught, for the reasons in the table, and stay listed misses.
 
 =====================================================  ===============================================================
 Mutant                                                 Outcome
 =====================================================  ===============================================================
-``ulu_ingress_freelist.sv`` line 101, port a's free    not caught: busy group 6 (slots 96 to 111) takes no edge
-term of group 6's gate enable stuck at 0               for a free on port a alone, so such a slot stays busy
+``ulu_ingress_freelist.sv`` line 101, port a's free    caught in run 63 by the resets run's placement check alone:
+term of group 6's gate enable stuck at 0               busy group 6 (slots 96 to 111) takes no edge
+                                                       for a free on port a alone, so such a slot stays busy. It
+                                                       leaks at most 16 of 512 slots, and the runs never hold more
+                                                       than 78 busy, so no port shows it; an assertion inside the
+                                                       free list would be needed
 ``ulu_buffers_ring.sv`` line 177, bit 4 of group 30's  not caught: a free of log slot 964 leaves it busy, and a
-slot clear inverted                                    free of another slot of group 30 clears slot 964
+slot clear inverted                                    free of another slot of group 30 clears slot 964. The slot
+                                                       map is only read for the next three sequence numbers, and
+                                                       the header window and record-queue limit keep every busy
+                                                       slot within about 260 numbers of the next one, so the
+                                                       stale bit is cleared before it is read (an argument, not
+                                                       a proof)
 ``ulu_buffers_ring.sv`` line 167, group 8's free       not caught: a free in any group also clears the slot of
-enable with ``slot_done_valid`` stuck at 1             group 8 with the same low bits
+enable with ``slot_done_valid`` stuck at 1             group 8 with the same low bits, which by the same argument
+                                                       is not in use when it is cleared
 ``ulu_ingress_lookup.sv`` line 266,                    equivalent: a ready entry at the read pointer implies a count
 ``result_count != 0`` stuck at 1                       above zero in every reachable state (as in release 1.0)
 =====================================================  ===============================================================
@@ -131,12 +167,19 @@ The slot-group phase runs first in ``late_persist``. From reset the free list ha
 
 The lookup mutant's equivalence was proved once by k-induction in SymbiYosys on the lookup module, with every input and SRAM output free, outside the project's make targets. The proof is not kept in the repository. The queue mutant's equivalence follows from the comparison above and was checked over all 64 values of ``count``.
 
+Register files
+--------------
+
+Each register-file wrapper asserts that no edge reads and writes the same address (``p_no_read_at_write``), because the two clock pins have their own gates and taps, so such an access would return old or new data by clock arrival. The assertion fires on a copy of the RTL forced to collide (``u_tracker_media.u_payload`` at address 27 and ``u_record_queue.u_rf`` at address 24), and on none of the twelve runs.
+
 Listed weaknesses
 -----------------
 
-No assertion shows that a register file is never read and written at one address in one edge. The two clock pins of each register file have their own gates and taps, so what such an access returns in silicon depends on which clock arrives first, while the macro's model returns the old word.
+A write rejected for a full log keeps its write-data slot until the next core reset: only the read-out of a new line frees a slot, and the rejection path sends its error completion without one. About 430 rejections in one core-reset era run the free list dry, and the design's slot assertion then fires. ``make bench-misses`` runs this case (the log-full run with 1700 writes, about 800 of them rejected) and fails, and it is kept as a listed miss. Release 1.0 and 1.1 have the same code, and release 1.2 does not change it.
 
-The gated registers were compared with the enable registers they replace only by the locked testbench, on which every run gives the same results and figures as before, and by the sign-off's equivalence of the RTL with the netlist. No old-against-new comparison is part of the project.
+``ulu_tracker`` is not proved equal to release 1.0 (see Equivalence). The search ended without an answer, and no trace shows a difference at a port. Of release 1.0's registers, 554 found no partner: the 32 entries of the wake queue, which release 1.1 keeps behind a gate each, the per-entry address registers, which had one gate for each group of eight and now have one each, and the park slots. They have no reset, so they cannot be paired by their values after the reset. For this unit the gated registers are still compared with the registers they replace only by the testbench. The unit proofs hold all resets low together at the start, so ``ulu_regs`` relies on both reset ports being asserted together at power-up.
+
+``ENTRIES_PEAK`` is checked against bounds taken from the ports: a write holds a tracker entry at least from its old-line read request to its new line's persist completion, and at most from its first beat to 8 cycles after that completion. The 8 cycles are the testbench's own allowance, since the interface does not say in which cycle an entry is given back. Where the bounds differ the exact value is not checked.
 
 Bad inputs
 ----------
