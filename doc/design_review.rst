@@ -167,3 +167,35 @@ Each row is a case worked through the specification that failed, with the change
      - medium
      - Judged at the clock-tree stage and closed by the flow and the timing ECO. The integration notes give the insertion delays of the release layout.
      - sign-off slack, clocks and port-skew checks
+   * - The ENTRIES_PEAK patch, mapped onto spares spread over nine islands, ran twelve x1 gates from ``entries_busy`` over about 790 um of wire into the peak register: -1,158.6 ps of setup at SS and 118 slew violators on its extraction (spare-cell review).
+     - high
+     - The count is registered beside the register port before it is compared (RTL), the patch is mapped for delay against its own constraints, the register port's spares are two large islands at the read data, and the patch takes the fewest islands nearest to its centre.
+     - ``make metal-eco`` timing report on the extraction, sign-off slack and electrical of release 1.2
+   * - Long patch nets driven by x1 spares exceed the kit's 320 ps slew limit, and the flow had no timing step after the metal-only change (spare-cell review).
+     - high
+     - ``make metal-eco`` times the patched layout at SS and FF on its extraction. The spare buffers are not yet inserted on long nets by the stage; the sign-off's electrical check judges the result.
+     - ``make metal-eco`` timing report, sign-off electrical of release 1.2
+   * - Held at M5 and below, the patch could not be routed, and two of the read data's old D nets already had wires on M6 and M7, so the frozen layers could never have held (spare-cell review).
+     - high
+     - The changed nets may use M1 to M7; only M8, M9, V7 and V8 are frozen, with the reason in the specification. Held nets that a routing pass frees are counted by the frozen check's ``nets_rerouted``.
+     - sign-off frozen of release 1.2
+   * - The register-port islands, spread by k-means over the whole register core, lay up to 100 um from the read mux, and the change took 93 spares from nine islands, emptying a tracker island and the ``clk_reg`` island of complex gates (spare-cell review).
+     - medium
+     - Two islands of four times the size sit on the ``cross_rdata`` registers; the patch takes its islands by distance from its centre, and spare flops of another clock are never taken.
+     - ``make metal-eco`` (islands taken), run record of release 1.2
+   * - A patch input taken from the nearest buffered copy could be the middle of a hold-buffer chain, which delays on purpose (spare-cell review).
+     - medium
+     - Hold buffers' outputs are no longer taken as copies of a net.
+     - ``make metal-eco`` apply log
+   * - ENTRIES_PEAK's timing against ENTRIES_BUSY could be read two ways, and the access type was not one of the table's (spare-cell review).
+     - medium
+     - The interface states the timing in core cycles, with the registered copy, and names the access RO/WL. The testbench's 8-cycle allowance on when an entry is given back stays a listed weakness.
+     - registers, workload and resets runs
+   * - The base layout of release 1.2 is new, so building ENTRIES_PEAK in metal saves no mask of this release (spare-cell review).
+     - low
+     - None. Release 1.2 proves the metal-only path on a base that will be fixed, so that the first change after the base layers are made follows a path that has been signed off once.
+     - sign-off of both layouts
+   * - A write rejected for a full log keeps its write-data slot until the next core reset; about 430 rejections in one core-reset era run the free list dry (testbench work for release 1.2).
+     - high
+     - None yet. The fix needs a free of the rejected write's slot from the tracker's rejection path, which is an RTL change to the base layers; it is a listed miss (``make bench-misses``).
+     - ``make bench-misses`` (fails)
