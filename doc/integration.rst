@@ -100,26 +100,26 @@ Clocks
 
 ``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
-The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the release 1.1 layout (commit 138887c, sign-off run 60). The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the base layout of release 1.2 (commit 18df055, sign-off run 63). The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ========  ======  ========================  ==========  =============
 Clock     Corner  Flops min / mean / max    Flop        Macros min /
                   (ps)                      spread      max (ps)
 ========  ======  ========================  ==========  =============
-clk_core  SS      443.1 / 510.4 / 638.0     194.9       350.2 / 578.3
-clk_core  TT      322.2 / 370.8 / 472.8     150.6       259.9 / 433.9
-clk_core  FF      252.0 / 290.4 / 376.4     124.4       207.8 / 349.9
-clk_reg   SS      215.3 / 235.9 / 256.5     41.2        none
-clk_reg   TT      154.7 / 172.2 / 189.3     34.7        none
-clk_reg   FF      119.4 / 135.7 / 150.9     31.4        none
+clk_core  SS      414.4 / 515.9 / 586.8     172.4       351.4 / 489.0
+clk_core  TT      290.2 / 365.7 / 436.0     145.8       249.5 / 360.1
+clk_core  FF      218.2 / 280.8 / 353.0     134.8       191.7 / 296.2
+clk_reg   SS      206.0 / 245.4 / 250.1     44.1        none
+clk_reg   TT      146.8 / 174.2 / 179.9     33.1        none
+clk_reg   FF      111.9 / 134.0 / 141.7     29.8        none
 ========  ======  ========================  ==========  =============
 
-``clk_core`` clocks 19,352 flops and the 35 macros, ``clk_reg`` the 128 flops of the register front end. The figures are from the release layout (commit 40dddcb).
+``clk_core`` clocks 19,460 flops, 108 of them spare flops, and the 35 macros, and ``clk_reg`` the 131 flops of the register front end, 3 of them spares. The figures are from the base layout of release 1.2 (commit 18df055, sign-off run 63). The metal-only change keeps every clock-tree cell and wire, so they hold for the release 1.2 layout as well.
 
 Port budgets
 ------------
 
-Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (510.4 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (515.9 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean.
 
 ==============================================  ========  ================  ================
 Ports                                           Clock     Input, max (ps)   Output, max (ps)
