@@ -114,7 +114,7 @@ clk_reg   TT      146.8 / 174.2 / 179.9     33.1        none
 clk_reg   FF      111.9 / 134.0 / 141.7     29.8        none
 ========  ======  ========================  ==========  =============
 
-``clk_core`` clocks 19,460 flops, 108 of them spare flops, and the 35 macros, and ``clk_reg`` the 131 flops of the register front end, 3 of them spares. The figures are from the base layout of release 1.2 (commit 18df055, sign-off run 63). The metal-only change keeps every clock-tree cell and wire, so they hold for the release 1.2 layout as well.
+``clk_core`` clocks 19,460 flops, 108 of them spare flops, and the 35 macros, and ``clk_reg`` the 131 flops of the register front end, 3 of them spares. The figures are from the base layout of release 1.2 (commit 18df055, sign-off run 63). The metal-only change keeps every clock-tree cell and wire; on the release 1.2 layout the same script reads within 1.2 ps of these figures (``make checks``).
 
 Port budgets
 ------------
@@ -161,13 +161,13 @@ Reset             Minimum low time          Alone, it does this
 Scan
 ----
 
-The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are stitched again by clock leaf after the clock tree is built and are listed flop by flop in ``build/flow/db/scan_chains.txt``.
+The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are stitched again by clock leaf after the clock tree is built and are listed flop by flop in ``build/flow/db/scan_chains.txt``. The spare flops are on the chains like every other flop, and the metal-only change keeps the chains; after it, the scan patterns must be generated again, because nine spare flops and the read data's D logic capture new functions.
 
 =========================================  ==========  ==================================
 Ports                                      Clock       Flops
 =========================================  ==========  ==================================
-``scan_in[k]``, ``scan_out[k]``, k = 0-14  clk_core    1,284 to 1,297
-``scan_in[15]``, ``scan_out[15]``          clk_reg     128
+``scan_in[k]``, ``scan_out[k]``, k = 0-14  clk_core    1,292 to 1,302
+``scan_in[15]``, ``scan_out[15]``          clk_reg     131
 =========================================  ==========  ==================================
 
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out`` is 0 in the RTL and carries the chain only in the layout.
@@ -175,17 +175,17 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out``
 Power and IR drop
 -----------------
 
-The figures below are those of sign-off run 60 on the release 1.1 layout (commit 138887c). Release 1.0 read 241.2 mW and 1.57%.
+The figures below are those of sign-off run 63 on the base layout of release 1.2 (commit 18df055). Release 1.1 read 85.9 mW and 1.26%, release 1.0 241.2 mW and 1.57%.
 
 ===========================================  ==========================================
 Figure                                       Value
 ===========================================  ==========================================
-Power at 1.4 GHz, workload bench, typical    85.9 mW
-of which the macros                          61.8 mW (47.6 mW of it the fixed per-macro figures)
-of which the clock tree                      7.6 mW
-Static IR drop of the block, each rail       1.08% on VDD, 1.26% on VSS (8.8 mV)
+Power at 1.4 GHz, workload bench, typical    85.6 mW
+of which the macros                          61.7 mW (47.6 mW of it the fixed per-macro figures)
+of which the clock tree                      7.2 mW
+Static IR drop of the block, each rail       1.31% on VDD, 1.51% on VSS (10.6 mV)
 Limit per rail                               3% (21 mV)
-Left for the chip's grid                     1.74% (12.2 mV) per rail
+Left for the chip's grid                     1.49% (10.4 mV) per rail
 ===========================================  ==========================================
 
 Every macro clock pin and most wide registers are behind clock gates, so the power follows the traffic. Each macro draws its clock energy only on the edges that access it, and the figure above holds for the workload run's traffic. A workload that accesses the log and header SRAMs on more cycles draws up to about 3.9 mW more for each 256x128 SRAM and 7.7 mW more for each register file that runs on every edge.
@@ -198,7 +198,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+3.9 ps at SS in sign-off run 60, on ``mc_wr_ready`` into a write-data clock gate's enable; the worst register-to-register path, from the ring's window difference into its log-full flag, has +15.2 ps, and the one-cycle match into the hold register +20.0 ps), and with it the ``minimum_period`` in the SS Liberty view,
+* the block's own setup margin at 1.4 GHz (+1.8 ps at SS on the base layout in sign-off run 63, on ``mc_wr_ready`` into a write-data clock gate's enable; the release 1.2 layout misses it by 640.5 ps on the metal-only patch, see the README), and with it the ``minimum_period`` in the SS Liberty view: 1,354.1 ps for ``clk_core`` and 904.4 ps for ``clk_reg`` in the views of the release 1.2 layout (``make views``), where the ``clk_core`` figure is set by the patch,
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check
