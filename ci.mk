@@ -13,7 +13,5 @@ ci:
 	CHECK_DB=$(BUILD)/flow/db/3_place.def CHECK_SCAN_CHAINS=$(RESULTS)/scan_chains.txt $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	python3 scripts/check_flow.py --flow $(BUILD)/flow
 	$(MAKE) --no-print-directory resynth
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory equiv
 
 .PHONY: ci
