@@ -275,7 +275,7 @@ The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an R
 Timing ECO
 ----------
 
-The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor, swaps threshold voltages on the clock buffers of port registers whose clock arrives more than 30 ps off the port registers' mean, on the paths whose setup slack is under 10 ps and, towards a slower threshold, on the hold paths under 3 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. That is the layout that is handed off, and ``signoff/leduc_ulu.toml`` judges it. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO times SS, TT and FF, and stops if any change is more than a threshold swap or if setup or hold stays under zero. The hand-off views and the project's own checks are made from the ECO layout.
+The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor, swaps threshold voltages on the clock buffers of port registers whose clock arrives more than 30 ps off the port registers' mean, on the paths whose setup slack is under 10 ps and, towards a slower threshold, on the hold paths under 3 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. That is the base layout, which ``signoff/leduc_ulu_base.toml`` judges; the metal-only change (below) starts from it, and its result is the layout that is handed off. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO times SS, TT and FF, and stops if any change is more than a threshold swap or if setup or hold stays under zero. The hand-off views and the project's own checks are made from the metal-only layout.
 
 Spare cells
 -----------
