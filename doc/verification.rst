@@ -177,7 +177,7 @@ Listed weaknesses
 
 A write rejected for a full log keeps its write-data slot until the next core reset: only the read-out of a new line frees a slot, and the rejection path sends its error completion without one. About 430 rejections in one core-reset era run the free list dry, and the design's slot assertion then fires. ``make bench-misses`` runs this case (the log-full run with 1700 writes, about 800 of them rejected) and fails, and it is kept as a listed miss. Release 1.0 and 1.1 have the same code, and release 1.2 does not change it.
 
-``ulu_tracker`` is not proved equal to release 1.0 (see Equivalence). The search ended without an answer, and no trace shows a difference at a port. Of release 1.0's registers, 554 found no partner: the 32 entries of the wake queue, which release 1.1 keeps behind a gate each, the per-entry address registers, which had one gate for each group of eight and now have one each, and the park slots. They have no reset, so they cannot be paired by their values after the reset. For this unit the gated registers are still compared with the registers they replace only by the testbench. The unit proofs hold all resets low together at the start, so ``ulu_regs`` relies on both reset ports being asserted together at power-up.
+``ulu_tracker`` is not proved equal to release 1.0 (see Equivalence). The search ended without an answer after 1,328 s, and a second run with a budget of 5,400 s ended the same way after 3,101 s; no trace shows a difference at a port. Of release 1.0's registers, 554 found no partner: the 32 entries of the wake queue, which release 1.1 keeps behind a gate each, the per-entry address registers, which had one gate for each group of eight and now have one each, and the park slots. They have no reset, so they cannot be paired by their values after the reset. For this unit the gated registers are still compared with the registers they replace only by the testbench. The unit proofs hold all resets low together at the start, so ``ulu_regs`` relies on both reset ports being asserted together at power-up.
 
 ``ENTRIES_PEAK`` is checked against bounds taken from the ports: a write holds a tracker entry at least from its old-line read request to its new line's persist completion, and at most from its first beat to 8 cycles after that completion. The 8 cycles are the testbench's own allowance, since the interface does not say in which cycle an entry is given back. Where the bounds differ the exact value is not checked.
 
