@@ -67,6 +67,9 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 60   make signoff of run 59             sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
 61   release run of run 59 (--release)  sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
 62   clean clone, make signoff          sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
+63   base with spares (18df055)         sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
+64   metal-only ENTRIES_PEAK, attempt 2 sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
+65   make metal-eco at 2c12260          sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -83,8 +86,10 @@ without the 35 macros. Synthesized cell area is the total less the macros'
 41,575 um2.
 
 ``runs/signoff.csv`` is written by the sign-off's ``--record`` option and is
-not edited by hand. Its rows come from run 60, the whole sign-off that
-``make signoff`` ran at commit 138887c on the release 1.1 layout. Release
+not edited by hand. Its ``leduc_ulu`` rows come from run 60, the whole
+sign-off that ``make signoff`` ran at commit 138887c on the release 1.1
+layout, and its ``leduc_ulu_base`` rows from run 63, the base layout of
+release 1.2. Release
 1.0's rows (run 42, commit 40dddcb) are in that commit's history.
 
 Runs 28 to 37 are the cell-count and hold runs of record 11 (runs 33 to 36
@@ -96,3 +101,7 @@ power at the clock-tree stage is an estimate made outside the flow. Run 57's
 ECO figures are from the try with the hold buffers held out of the swap and
 before the ECO's own setup pass; its first try stopped on the guard. Runs 57
 to 59 give the ECO's own timing on the sign-off's extraction.
+
+Runs 63 to 65 are those of record 16 (release 1.2). Runs 64 and 65 judged the
+same metal-only DEF; their DRC count is the router's, and the sign-off's
+corner-spacing count is in the record.

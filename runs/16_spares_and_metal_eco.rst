@@ -1,0 +1,123 @@
+Spare cells and the metal-only ENTRIES_PEAK change
+==================================================
+
+Release 1.2 adds spare cells to the base layers of release 1.1's RTL and then
+adds the ENTRIES_PEAK register in metal alone on that layout. The base layout
+is signed off; the metal-only layout is not.
+
+Base layout with spares
+-----------------------
+
+The spare stage (``flow/spares``) puts 31 islands, 888 spare cells and 31
+tie cells in after global placement. The first base layout (run 63a, 35
+islands of the normal size) passed every sign-off check but the port-register
+skew, 41.9 ps against 35.7 (``u_tracker_media.pc_valid`` at 424.1 ps, mean
+466.0 ps). The spare flops had changed the tree's leaf clusters, and the
+early register sat behind RVT buffers, which the timing ECO cannot slow. The
+tree stage now gives a port register more than 16 ps ahead of the mean a
+buffer of its own (run 63b: 38.6 ps). The earliest register was then the
+end flop of scan chain 13, which the sign-off counts as a port register
+because it drives ``scan_out[13]`` in the functional mode, and the flow did
+not. With the chain ends counted at the tree stage and in the ECO, 19
+registers got a buffer and the skew came to 29.9 ps. A limit of 6 and of 12
+ps delayed 467 and 195 registers; at 12 ps the ECO then ended 3.2 ps short of
+setup on ``u_epoch.evt_fence``, whose clock the tree had put 100 ps late, so
+16 ps was kept. The register port's islands were made two large ones at the
+read data after the first metal-only attempt (below).
+
+Run 63 is the whole sign-off of the base layout built at commit 18df055,
+``signoff run signoff/leduc_ulu_base.toml --record``: SIGNOFF PASS, 28
+checks.
+
+================================  =================  =================
+Figure (sign-off)                 Release 1.1 (60)   Base (63)
+================================  =================  =================
+Placed cells                      78,708             79,421
+Cell area (um2)                   12,857             12,964
+Power (mW, TT, workload)          85.9               85.6
+Setup at SS (ps)                  +3.9               +1.8
+Hold, worst (ps)                  +2.2 (FF)          +3.1 (FF)
+Port-register skew at SS (ps)     35.2               29.9
+Static IR drop                    1.26%              1.51%
+Mutants caught                    28/30, 18/20       29/30, 18/20
+================================  =================  =================
+
+The spares themselves are 919 cells and 115.2 um2. Power fell by 0.3 mW
+although 111 spare flops are clocked on every edge, because the tree and the
+repair buffers came out differently. Setup lost 2.1 ps and hold gained 0.9
+ps; both stay thin. The worst setup path after the ECO is
+``mc_wr_ready`` into a write-data gate enable, as in release 1.1.
+
+Metal-only change
+-----------------
+
+``make metal-eco`` maps ``flow/metal_eco/patch.sv`` onto the spares, routes
+the changed nets with every other net held, and splices them into the base
+DEF. The equivalence of the result with the resynthesized RTL passed on the
+first layout (sign-off ``equiv``, 133 s), which shows that the patch, the
+points and the rewiring are right.
+
+Routing. The flow's router could not route the changed nets among the held
+wires: 0 rounds and 2,059 to 2,417 violations with every other net held,
+5,686 with the nearby nets freed, 7,497 and then 31,335 in the whole
+database (tool notes). OpenROAD's detailed router routes them. Kept to M5 it
+left about 80 violations after 24 iterations, and with M6 and M7 open it left
+3, 7, 1 and 1 after the four passes of the stage, each pass freeing the held
+nets that the violations of the one before named. The layout below keeps
+pass 4, with one M2 spacing violation between ``net16483`` and
+``_023871_``.
+
+Timing. The patch was timed at SS on the OpenRCX extraction of each routed
+result (``flow/metal_eco/timing.tcl``):
+
+======================================================  ============  ==============
+Attempt                                                 Setup (ps)    Slew violators
+======================================================  ============  ==============
+1. area mapping, nearest spare of each kind, 9 islands  -1,158.6      118
+2. count registered beside the register port (RTL),     -640.5        51
+   mapping for delay, fewest islands nearest the
+   patch, two large register-port islands (4 islands)
+======================================================  ============  ==============
+
+In attempt 2 the worst path runs from ``u_regs.u_core.access_addr[4]``
+through eight x1 spares in three islands into the ``select_peak`` flop:
+each hop between islands (40 to 60 um) costs 135 to 195 ps at SS, because an
+x1 gate drives 13 to 18 fF there at up to 290 ps of slew. The path from the
+registered count through the compare is of the same kind. Three islands'
+worth of cells, 105 in all, are needed, and the islands of one unit lie about
+45 um apart, so the patch cannot be kept within one island. What limits it is
+the spares' drive and spacing: a cluster of spares within a few um of each
+other would take an x1 gate's stage to 40 to 60 ps. The setup target of the
+metal-only layout is pending after these two attempts, with its best figure
+-640.5 ps; a third would need larger-drive spares or denser islands in the
+base layers, that is a new base.
+
+Sign-off of the metal-only layout
+---------------------------------
+
+Run 64 judged the route of attempt 2 spliced by hand from the stage's fourth
+pass, under a scratch copy of ``signoff/leduc_ulu.toml`` that named those
+files. ``make metal-eco`` at commit 2c12260 then built the same DEF, byte for
+byte, and run 65 is ``signoff run signoff/leduc_ulu.toml --record`` on it,
+with the same figures. It passes frozen (base layers, pins, pin order,
+outline, and M8, M9, V7 and V8 unchanged), equiv against the resynthesized
+RTL, rtl, LVS, the bench, gate-level runs, mutants, coverage, crossings,
+clocks, IR and the goals. It fails the setup at SS, TT and FF (worst -640.5
+ps at SS, 9 endpoints), slew on 51 pins at SS (worst 355.3 ps), 59
+corner-spacing violations on M2 to M4 against held wires, which the detailed
+router did not check against special shapes, and the deck's corner spacing
+on its sample (10 of M2.S.6, 24 of M3.S.6). These are the pending rows.
+
+=====================================  ======================  ===============================
+Figure                                 Base (63)               Metal-only (65)
+=====================================  ======================  ===============================
+Setup at SS (ps)                       +1.8                    -640.5 (patch)
+Hold, worst (ps)                       +3.1 (FF)               +3.3 (FF)
+Port-register skew at SS (ps)          29.9                    the same clock tree, passes
+Power (mW)                             85.6                    85.7
+Spares used                            --                      17 flops, 30 INV, 21 NAND2,
+                                                               11 NOR2, 20 OAI21, 4 AOI21,
+                                                               2 AOI22 in four islands
+Nets changed and routed                --                      140 changed, 6 more freed
+Masks changed                          --                      M1 to M7, V1 to V6
+=====================================  ======================  ===============================
