@@ -68,7 +68,7 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 61   release run of run 59 (--release)  sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
 62   clean clone, make signoff          sign-off    +3.9      0         +2.2         --        0    12,857           78,708   15
 63   base with spares (18df055)         sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
-64   metal-only ENTRIES_PEAK, attempt 2 sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
+64   metal-only, attempt 2, by hand     sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
 65   make metal-eco at 2c12260          sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
