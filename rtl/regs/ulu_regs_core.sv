@@ -64,7 +64,8 @@ module ulu_regs_core #(
 `else
   localparam bit HAS_ENTRIES_PEAK = 1'b1;
 `endif
-  localparam int REG_COUNT = HAS_ENTRIES_PEAK ? REG_ENTRIES_PEAK + 1 : REG_ENTRIES_PEAK;
+  // registers decoded into select; ENTRIES_PEAK decodes its own address
+  localparam int REG_COUNT = REG_ENTRIES_PEAK;
 
   localparam logic [31:0] ID_VALUE     = 32'h554c5501;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd32, 8'd32, 8'(TRACKER_DEPTH)};
@@ -359,17 +360,32 @@ module ulu_regs_core #(
     logic [7:0] busy_seen;
     logic [7:0] entries_peak;
 
+    logic       peak_addr_high;
+    logic       peak_addr_low;
+    logic       select_peak;
+
     always_ff @(posedge clk)
       busy_seen <= entries_busy;
+
+    // The address decode of ENTRIES_PEAK is registered in two halves, each
+    // beside the address bits that it compares, and the halves are joined
+    // after the registers: select_peak equals the one-register decode of
+    // select in every cycle.
+    always_ff @(posedge clk) begin
+      peak_addr_high <= (access_addr[11:7] == 5'd0);
+      peak_addr_low  <= (access_addr[6:2] == 5'(REG_ENTRIES_PEAK));
+    end
+
+    assign select_peak = peak_addr_high && peak_addr_low;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         entries_peak <= '0;
-      else if ((do_write && select[REG_ENTRIES_PEAK]) || busy_seen > entries_peak)
+      else if ((do_write && select_peak) || busy_seen > entries_peak)
         entries_peak <= busy_seen;
     end
 
-    assign peak_read = select[REG_ENTRIES_PEAK] ? entries_peak : 8'd0;
+    assign peak_read = select_peak ? entries_peak : 8'd0;
   end else begin : g_no_entries_peak
     assign peak_read = 8'd0;
   end
