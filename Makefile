@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include tb/probe/probe.mk
+include tests/peak_decode/peak_decode.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/pins.mk
