@@ -378,10 +378,17 @@ module ulu_regs_core #(
 
     assign select_peak = peak_addr_high && peak_addr_low;
 
+    // A write executes in the cycle after DECODE, so its strobe is
+    // registered from DECODE and equals do_write in every cycle.
+    logic peak_write;
+
+    always_ff @(posedge clk)
+      peak_write <= rst_n && state == DECODE && access_write;
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         entries_peak <= '0;
-      else if ((do_write && select_peak) || busy_seen > entries_peak)
+      else if ((peak_write && select_peak) || busy_seen > entries_peak)
         entries_peak <= busy_seen;
     end
 

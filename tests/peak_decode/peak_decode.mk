@@ -1,5 +1,6 @@
 # Proof that ENTRIES_PEAK's address decode, registered in two halves and
-# joined after them, behaves as the one-register decode that it replaced:
+# joined after them, and its write strobe, registered from DECODE, behave as
+# the one-register decode and the EXECUTE-state strobe that they replaced:
 # ulu_regs_core of PEAK_PROOF_OLD against the working tree's, every output
 # equal in every cycle from a common all-zero start. SymbiYosys (abc pdr),
 # with clock gates modelled as latches (gate_model.sv) on both sides.
