@@ -133,6 +133,11 @@ Every netlist was proved equal to release 1.1's RTL within 5 s. The whole run ta
 
 ``make equiv-release-selftest`` changes the enable of the log write-data gate in ``ulu_buffers_sched.sv`` from ``old_beat_valid`` to ``hdr_valid`` and proves ``ulu_buffers`` alone. It passes only when the netlist still matches the changed RTL and the comparison with release 1.0 ends with a difference. The difference was found in 25 s, at ``u_sched.g_log[0].u_sram.u_macro.wd_in[127]``.
 
+ENTRIES_PEAK's registered decode and write strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To shorten the metal-only patch's paths, ``ulu_regs_core`` registers ENTRIES_PEAK's address decode in two halves, each beside the address bits it compares, and joins them after the registers, and registers the write strobe from the DECODE state, since a write executes in the one cycle after it. ``make proof-peak-decode`` proves the module of commit 53f0e1c (one decode register, strobe from EXECUTE) and the working tree's equal at all twelve outputs in every cycle from a common all-zero start: a miter of the two in SymbiYosys, ``abc pdr``, with the clock gates modelled as latches on both sides (``tests/peak_decode``). It passed in 62 s at commit fd3740c. ``make proof-peak-decode-selftest`` puts ENTRIES_BUSY's address into the low half and passes only when an assertion fails; it failed at step 15. The twelve testbench runs pass on the new RTL.
+
 Surviving mutants
 -----------------
 
