@@ -42,6 +42,10 @@ proc shape_level {shape} {
 set held 0
 set shapes 0
 set freed {}
+# the router lost a pin of freed nets that run to an SRAM's pins (DRT-0206,
+# a pin not reached), so only signal nets of up to eight pins, all on
+# standard cells, are freed
+set free_pins 8
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [dict exists $changed $name]} {
@@ -51,7 +55,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  if {[dict exists $free $name] && [$net getSigType] eq "SIGNAL"} {
+  if {[dict exists $free $name] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= $free_pins
+      && ![llength [lsearch -all -not [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] isCore }] 1]]} {
     set high 0
     $iterator begin $wire
     while {[$iterator next $shape]} {

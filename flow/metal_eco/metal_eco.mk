@@ -17,15 +17,20 @@ METAL_ECO_LEFS = $(METAL_ECO_KIT)/lef/asap7_tech_1x_201209.lef \
 # M9 carry the supply grid alone.
 ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER = M7
-# router iterations in a pass, and passes that free the held nets that the
-# violations of the pass before name; the pass with the fewest violations is
-# kept, the later one of equals, and the sign-off's routing check judges it
+# router iterations in a pass, and passes after the first: each frees the
+# held nets that the violations of the pass before name, the router's own and
+# those between a new and a held wire that the rule check of the spliced
+# layout found (the router does not check corner spacing against the held
+# shapes); hold.tcl frees signal nets of up to eight pins. The pass with the
+# fewest of both is kept, the later one of equals, and the sign-off's routing
+# check judges it. Blocking the places of those violations instead left more
+# violations after each pass (40, 48, 50).
 ECO_ROUTE_ITERATIONS = 24
-ECO_ROUTE_PASSES = 4
+ECO_ROUTE_PASSES = 6
 
 METAL_ECO_INPUTS = flow/metal_eco/metal_eco.mk flow/metal_eco/patch.sv flow/metal_eco/patch.sdc tools/tools.mk flow/metal_eco/points.txt \
 	flow/metal_eco/spare_lib.py flow/metal_eco/patch_cells.py flow/metal_eco/apply.tcl flow/metal_eco/hold.tcl \
-	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl \
+	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
 	flow/eco/extract.tcl flow/spares/plan.txt
 
 # the new RTL, synthesized as the reference netlist of the metal-only layout
@@ -49,12 +54,18 @@ metal-eco: eco
 	  $(call synthesize_patch,ulu_metal_eco_patch,$(METAL_ECO)/spares.lib,$(METAL_ECO)/patch.v,flow/metal_eco/patch.sv,flow/metal_eco/patch.sdc) \
 	    > $(METAL_ECO)/patch.log 2>&1 && \
 	  python3 flow/metal_eco/patch_cells.py $(METAL_ECO)/patch.v $(METAL_ECO)/patch.tcl && \
+	  $(metal_eco_env) DEF_FILE=$(abspath $(ECO)/$(TOP).def) SPEF_FILE=$(abspath $(ECO)/$(TOP).spef) LEDUC_SDC=$(abspath constraints/func.sdc) \
+	    LATENCY_OUT=$(abspath $(METAL_ECO)/latency.txt) $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/latency.tcl \
+	    > $(METAL_ECO)/latency.log 2>&1 && tail -n 1 $(METAL_ECO)/latency.log && \
 	  $(metal_eco_env) DB_IN=$(abspath $(ECO)/$(TOP).odb) PLATFORM_DIR=$(METAL_ECO_KIT) PATCH_TCL=$(abspath $(METAL_ECO)/patch.tcl) \
 	    POINTS=flow/metal_eco/points.txt REPORT_DIR=$(abspath $(METAL_ECO)) GUIDES_OUT=$(abspath $(METAL_ECO)/route/eco.guide) \
 	    DEF_OUT=$(abspath $(METAL_ECO)/patched.def) CHANGED_OUT=$(abspath $(METAL_ECO)/changed.txt) \
-	    REPORT_FILE=$(abspath $(METAL_ECO)/spares_used.txt) \
+	    REPORT_FILE=$(abspath $(METAL_ECO)/spares_used.txt) LATENCY=$(abspath $(METAL_ECO)/latency.txt) \
 	    $(router_session) flow/metal_eco/apply.tcl > $(METAL_ECO)/apply.log 2>&1 && \
-	  tail -n 1 $(METAL_ECO)/apply.log && \
+	  grep -h "^metal ECO" $(METAL_ECO)/apply.log && \
+	  $(metal_eco_env) TIMING_CORNER=SS DEF_FILE=$(abspath $(METAL_ECO)/patched.def) LEDUC_SDC=$(abspath constraints/func.sdc) \
+	    $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/estimate.tcl > $(METAL_ECO)/estimate_SS.txt 2>&1 && \
+	  grep -h "^metal ECO estimate" $(METAL_ECO)/estimate_SS.txt && \
 	  touch $(METAL_ECO)/route/free.txt && best=-1 && \
 	  for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/patched.def) CHANGED_NETS=$(abspath $(METAL_ECO)/changed.txt) \
@@ -66,14 +77,24 @@ metal-eco: eco
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/held.def) GUIDES=$(abspath $(METAL_ECO)/route/nets.guide) \
 	      CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) DRC_OUT=$(abspath $(METAL_ECO)/route/drc_$$pass.rpt) \
 	      DEF_OUT=$(abspath $(METAL_ECO)/route/routed.def) \
-	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/route.tcl > $(METAL_ECO)/route/route_$$pass.log 2>&1 || exit 1; \
-	    violations=$$(grep -c "violation type" $(METAL_ECO)/route/drc_$$pass.rpt); \
-	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets and $$violations violations"; \
+	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/route.tcl > $(METAL_ECO)/route/route_$$pass.log 2>&1 || \
+	      { if [ $$best -lt 0 ]; then exit 1; fi; echo "metal-eco: route pass $$pass stopped (route_$$pass.log); the passes end"; break; }; \
+	    python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/nets.txt \
+	      $(METAL_ECO)/route/spliced.def || exit 1; \
+	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/spliced.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) \
+	      DRC_OUT=$(abspath $(METAL_ECO)/route/check_$$pass.rpt) \
+	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/check.tcl > $(METAL_ECO)/route/check_$$pass.log 2>&1 || exit 1; \
+	    own=$$(python3 flow/metal_eco/free_nets.py $(METAL_ECO)/route/drc_$$pass.rpt $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/free.txt \
+	      | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
+	    spliced=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/check_$$pass.rpt $(METAL_ECO)/route/nets.txt \
+	      $(METAL_ECO)/route/free.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
+	    if [ -z "$$own" ] || [ -z "$$spliced" ]; then echo "metal-eco: a violation report of pass $$pass was not read"; exit 1; fi; \
+	    violations=$$((own + spliced)); \
+	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets; $$own violations by the router and $$spliced more between nets in the spliced layout"; \
 	    if [ $$best -lt 0 ] || [ $$violations -le $$best ]; then \
 	      best=$$violations; cp $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/best.def; cp $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/best_nets.txt; \
 	    fi; \
 	    if [ $$violations -eq 0 ]; then break; fi; \
-	    python3 flow/metal_eco/free_nets.py $(METAL_ECO)/route/drc_$$pass.rpt $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/free.txt; \
 	  done && \
 	  echo "metal-eco: the route kept has $$best violations" && \
 	  python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/best.def $(METAL_ECO)/route/best_nets.txt \

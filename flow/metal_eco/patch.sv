@@ -12,18 +12,27 @@ module ulu_metal_eco_patch (
   output logic [7:0] read_data_new
 );
 
-  localparam logic [2:0] EXECUTE          = 3'd2;
+  localparam logic [2:0] DECODE           = 3'd1;
   localparam logic [9:0] REG_ENTRIES_PEAK = 10'd20;
 
   logic [7:0] busy_seen;
-  logic       do_write;
+  logic       peak_write;
+  logic       peak_addr_high;
+  logic       peak_addr_low;
   logic       select_peak;
   logic [7:0] entries_peak;
 
-  assign do_write     = (~state_n == EXECUTE) && !access_write_n;
-
+  // a write executes in the cycle after DECODE: its strobe, registered
   always_ff @(posedge clk)
-    select_peak <= (~access_addr_n == REG_ENTRIES_PEAK);
+    peak_write <= rst_n && (~state_n == DECODE) && !access_write_n;
+
+  // the address decode in two registered halves, joined after them
+  always_ff @(posedge clk) begin
+    peak_addr_high <= (~access_addr_n[9:5] == REG_ENTRIES_PEAK[9:5]);
+    peak_addr_low  <= (~access_addr_n[4:0] == REG_ENTRIES_PEAK[4:0]);
+  end
+
+  assign select_peak = peak_addr_high && peak_addr_low;
 
   always_ff @(posedge clk)
     busy_seen <= ~entries_busy_n;
@@ -31,7 +40,7 @@ module ulu_metal_eco_patch (
   always_ff @(posedge clk) begin
     if (!rst_n)
       entries_peak <= '0;
-    else if ((do_write && select_peak) || busy_seen > entries_peak)
+    else if ((peak_write && select_peak) || busy_seen > entries_peak)
       entries_peak <= busy_seen;
   end
 
