@@ -169,12 +169,20 @@ Each row is a case worked through the specification that failed, with the change
      - sign-off slack, clocks and port-skew checks
    * - The ENTRIES_PEAK patch, mapped onto spares spread over nine islands, ran twelve x1 gates from ``entries_busy`` over about 790 um of wire into the peak register: -1,158.6 ps of setup at SS and 118 slew violators on its extraction (spare-cell review).
      - high
-     - The count is registered beside the register port before it is compared (RTL), the patch is mapped for delay against its own constraints, the register port's spares are two large islands at the read data, and the patch takes the fewest islands nearest to its centre.
+     - The count is registered beside the register port before it is compared (RTL), the patch is mapped for delay against its own constraints, and the register port's spares are two large islands at the read data. After a second miss (-640.5 ps) the address decode and the write strobe are registered beside their sources (RTL, proved unchanged at the ports), the mapping is timed at 400 ps, and the spares are assigned over all islands by wire length weighted by path depth and by the clock skew between spare flops, with annealing (specification Metal-only changes).
      - ``make metal-eco`` timing report on the extraction, sign-off slack and electrical of release 1.2
    * - Long patch nets driven by x1 spares exceed the kit's 320 ps slew limit, and the flow had no timing step after the metal-only change (spare-cell review).
      - high
-     - ``make metal-eco`` times the patched layout at SS and FF on its extraction. The spare buffers are not yet inserted on long nets by the stage; the sign-off's electrical check judges the result.
+     - ``make metal-eco`` times the patched layout at SS and FF on its extraction, and the assignment keeps the patch's nets short. The slew misses that remained were on the rerouted tie nets of the large islands; see the next row.
      - ``make metal-eco`` timing report, sign-off electrical of release 1.2
+   * - A large island has one tie cell for its 181 inputs. Once the patch takes some of its spares, the tie net is routed again, and the router's chain gave the remaining inputs up to 381 ps of slew at SS (analysis of the metal-only layout of run 65 and its successor).
+     - high
+     - A rerouted tie net keeps at most 60 inputs; the rest move to the outputs of the island's free spare buffers, at most 30 on each, whose inputs stay on the tie net (specification Metal-only changes). A later base would give a large island one tie cell for each 24 cells.
+     - ``make metal-eco`` apply log and timing report, sign-off electrical of release 1.2
+   * - The detailed router checks its new wires against the held nets' shapes but not for corner spacing, so the metal-only layout of run 65 had 59 corner-spacing violations (sign-off routing and drc).
+     - high
+     - After each routing pass the stage checks the spliced layout around the change and frees the small held nets that violations between a new and a held wire name for the next pass (specification Metal-only changes). Violations against SRAM read-data nets, clock leaves and large nets, which are not freed, remain.
+     - ``make metal-eco`` route log, sign-off routing and drc of release 1.2
    * - Held at M5 and below, the patch could not be routed, and two of the read data's old D nets already had wires on M6 and M7, so the frozen layers could never have held (spare-cell review).
      - high
      - The changed nets may use M1 to M7; only M8, M9, V7 and V8 are frozen, with the reason in the specification. Held nets that a routing pass frees are counted by the frozen check's ``nets_rerouted``.

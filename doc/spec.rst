@@ -315,9 +315,13 @@ What the spares cost is given in the run record of release 1.2.
 Metal-only changes
 ------------------
 
-A change to the function after the base layers are fixed is made by ``make metal-eco`` (``flow/metal_eco``) on the routed, signed-off base layout (``build/flow/eco``). The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). Its flops map onto spare flops of the right clock. The patch takes the fewest islands nearest to its centre that hold every master it needs, because the islands lie far apart against what an x1 gate drives in a cycle, and within them each patch cell takes the nearest free spare to where its connections pull it. Where a port's value is also carried by buffers of the base layout, the copy nearest to its new loads is used, but never the output of a hold buffer. After routing, the patched layout is extracted and timed at SS and FF, and the report goes to the run record. Only the spares' pins, the patch's nets, the nets that gain or lose a pin and the tie nets change, and no base cell is added, moved, resized or removed.
+A change to the function after the base layers are fixed is made by ``make metal-eco`` (``flow/metal_eco``) on the routed, signed-off base layout (``build/flow/eco``). The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). These time the mapping at 400 ps with scaled budgets in place of the 714 ps clock, because wires between spares about double a gate's delay: at 714 ps the mapping built ENTRIES_PEAK's compare 15 gates deep, at 400 ps 11. Its flops map onto spare flops of the right clock.
 
-Routing. The wires of every changed net are taken out and the whole layout is global-routed incrementally, which gives the changed nets guides around the existing wires. Every other net is then held: in a scratch copy of the layout its wires and vias become fixed shapes of a special net, and only the changed nets are routed, by OpenROAD's detailed router, since the flow's own router moved or crossed the wires of other nets in each way that it was tried (run record of release 1.2). A pass that leaves violations frees the held nets that they name, as long as all their wires lie within the change's layers, and routes again, up to four passes. The routed nets are then spliced into the base layout's DEF, so every other net keeps its wires exactly.
+Spare assignment. Each patch cell may take a free spare of its master in any island. The cells start on the spares nearest to where their connections pull them (a port sits at its base object), and then each in turn moves to another free spare, or trades places with a patch cell of the same master, while that shortens the patch's wires; annealing with a fixed seed follows, which moves groups of cells that no single move shifts, and the descent again. A net's length counts with a weight of 1 + 8 s\ :sup:`2`, where s is the longest chain of patch cells through it over the patch's deepest chain, because the islands lie far apart against what an x1 gate drives in a cycle, and a deep path can afford no long wire; the read data's old D nets count as eight cells deep, since they arrive at the end of the base read mux. The tree clocks the islands' spare flops up to about 110 ps apart, so each ps by which a patch path launches later than it captures costs about as much as 0.5 um of the deepest paths' wire; the clock arrivals are taken at SS from the base layout's extraction (``flow/metal_eco/latency.tcl``). Before the router runs, the stage prints a placement estimate of the patch's worst setup at SS (``flow/metal_eco/estimate.tcl``). Where a port's value is also carried by buffers of the base layout, the copy nearest to its new loads is used, but never the output of a hold buffer.
+
+Tie nets. An island's tie net loses the inputs that the patch takes, so it is routed again, and the router strings the remaining inputs in a chain: a large island's 167 inputs saw 381 ps of slew at SS, against 115 ps on the base layout's tree. A rerouted tie net therefore keeps at most 60 inputs, the nearest to the tie cell and its island's free buffers among them. The rest are split by place into runs of at most 30, since a spare BUFx2 gave 346 ps of slew on 54 inputs, each driven by one of the free buffers, whose input stays on the tie net, so every input still sees a constant 0. After routing, the patched layout is extracted and timed at SS and FF, and the report goes to the run record. Only the spares' pins, the patch's nets, the nets that gain or lose a pin and the tie nets change, and no base cell is added, moved, resized or removed.
+
+Routing. The wires of every changed net are taken out and the whole layout is global-routed incrementally, which gives the changed nets guides around the existing wires. Every other net is then held: in a scratch copy of the layout its wires and vias become fixed shapes of a special net, and only the changed nets are routed, by OpenROAD's detailed router, since the flow's own router moved or crossed the wires of other nets in each way that it was tried (run record of release 1.2). After each pass the routed nets are spliced into the layout, and the detailed router's rule check runs on the spliced layout in a box around the changed nets' pins, where the held nets are regular nets again, because the router checks its new wires against the held shapes but not for corner spacing. A pass that leaves violations, the router's own or those between two nets, one of them routed, that the check finds, frees the held nets that they name, as long as all their wires lie within the change's layers, and routes again, up to six passes. Markers on held nets alone are not counted: on the base layout, which the sign-off's routing check passes, the check reports 56 in the box around the two large islands, 53 of them on single nets and 3 corner spacings between held nets. The routed nets are then spliced into the base layout's DEF, so every other net keeps its wires exactly.
 
 Layers. The changed nets may use M1 to M7 and V1 to V6. Confined to M5 and below, the router still left about 80 violations among the held wires after 24 iterations, because the patch's nets run between the register port and the tracker across the densest part of the die. M8 and M9 carry the supply grid alone, so they and V7 and V8 never change, and the release 1.2 sign-off holds them in its ``[frozen]`` table with the base layers, pins, pin order and outline. The M6 and M7 reserved tracks are blockages in the layout, so the new wires keep off them. In a mask set this means that the metal and via masks from M1 to M7 are made again, and the base layers and the top four masks are kept.
 
