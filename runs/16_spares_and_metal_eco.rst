@@ -88,9 +88,80 @@ worth of cells, 105 in all, are needed, and the islands of one unit lie about
 45 um apart, so the patch cannot be kept within one island. What limits it is
 the spares' drive and spacing: a cluster of spares within a few um of each
 other would take an x1 gate's stage to 40 to 60 ps. The setup target of the
-metal-only layout is pending after these two attempts, with its best figure
--640.5 ps; a third would need larger-drive spares or denser islands in the
-base layers, that is a new base.
+metal-only layout was pending after these two attempts, with -640.5 ps.
+
+Attempt 3 kept the base and changed what the patch asks of it and how the
+spares are chosen. Its steps, each timed on the extraction of a whole
+``make metal-eco`` run:
+
+======================================================  ============  ==============  ==========
+Step                                                    Setup (ps)    Slew violators  Violations
+======================================================  ============  ==============  ==========
+3a. address decode in two registered halves (RTL),      -33.7         77              23 (sign-off
+    spares over all islands by weighted wire length                                   routing)
+3b. write strobe registered from DECODE (RTL), mapping  -105.1        81              22
+    at 400 ps, annealing, tie nets split, rule check
+    of each spliced pass
+3c. the read data's old D nets counted late             -1.5          70              19
+3d. clock skew between spare flops counted, at most     -55.5         26              28        
+    30 inputs on a spare buffer's tie net
+======================================================  ============  ==============  ==========
+
+The violations are those that the stage's kept pass leaves, the router's own
+and those between a new and a held wire that the rule check of the spliced
+layout finds (3a: the sign-off's routing check on that layout, run with
+``--only routing,drc`` under a scratch copy of the configuration, which also
+found 17 corner spacings in the deck's sample).
+
+- 3a. The ten address bits of the old decode lie 120 um apart in the base
+  layout (six of them at y = 65 um, four at 194 um), which made the
+  seven-gate path of attempt 2. Each half now compares the bits beside it.
+  With the spares chosen over all islands, the worst path became the write
+  strobe (``access_write`` through three base buffers and a nine-load spare
+  NAND) and the slew misses moved to island 29's tie net: its 167 inputs,
+  routed again as a chain, saw 381 ps, against 115 ps on the base's tree.
+- 3b. The strobe is registered beside the state flops, the mapping is
+  timed at 400 ps (its compare had come out 15 gates deep at 714 ps), and
+  tie nets keep at most 60 inputs with spare buffers driving the rest. The
+  annealing then placed bit 4's read OR 45 um from its register, and the
+  base read path into ``cross_rdata[4]`` missed by 105.1 ps: the patch
+  counted the read data's old value as arriving at the start of the cycle.
+- 3c. With that net counted eight cells late, the worst path was a compare
+  into ``entries_peak`` from island 28 into island 25, whose flops the tree
+  clocks 109 ps earlier (553 against 444 ps), and the slew misses were on one
+  spare buffer's 54 inputs (346 ps).
+- 3d. The spare flops' clock arrivals are read from the base extraction and
+  a path that launches late into an early flop is penalised; a buffer drives
+  at most 30 tie inputs. The tie nets then passed, but the assignment moved
+  the read select (``select_peak`` and not a write, eight loads on the read
+  ORs beside ``cross_rdata``) to island 25, 45 um away: 27.6 fF on an x1
+  NAND, 448 ps of slew on its loads and -55.5 ps on the read paths from
+  ``access_write``. That net is one cell from a port at each end, so its
+  weight was the lowest, though it drives eight read paths.
+
+Steps 3a to 3c ran in the working tree between commits fd3740c and 3c89e60;
+3d is what commit 3c89e60 builds (``make metal-eco``), and is the layout in
+``build/flow/metal_eco`` now. None of them was signed off as a whole: their
+figures are the stage's own timing on the OpenRCX extraction at SS and FF.
+The best setup, -1.5 ps (3c), came with 70 slew violators; the best slew
+(3d) with -55.5 ps. What limits the change is the same in every step: 112
+x1 spares spread over islands about 45 um apart, so one net placed on the
+wrong island costs 50 to 150 ps or a slew miss, and the router leaves
+corner-spacing violations against held nets that the stage may not free.
+The next step would weight each net by the slack of the base path it joins,
+not by patch depth alone, or give the register port's islands larger
+buffers and more tie cells in a new base.
+
+Routing of attempt 3. Held nets are special shapes to the router, and it
+checks its new wires against them for spacing but not for corner spacing,
+so the stage splices each pass and runs the detailed router's rule check in
+a box around the change. Freeing every held net that such a violation names
+stopped the second pass: two freed nets that run from SRAM read data lost a
+pin in the router (DRT-0206). Blocking the violations' places instead made
+the next passes worse (40, 48 and 50 violations). Freeing only signal nets of
+up to eight pins on standard cells took step 3b from 40 to 22 violations in six
+passes; what is left is between new wires and nets that are not freed: SRAM
+read-data nets, clock leaves and large nets.
 
 Sign-off of the metal-only layout
 ---------------------------------

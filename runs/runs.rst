@@ -70,6 +70,10 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 63   base with spares (18df055)         sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
 64   metal-only, attempt 2, by hand     sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
 65   make metal-eco at 2c12260          sign-off    -640.5    -2,581    +3.3         --        1    12,964           79,421   16
+66   metal-only 3a: decode halves       routing     -33.7     --        +3.4         --        23   12,964           79,421   16
+67   3b: strobe, annealing, tie split   routing     -105.1    --        +3.3         --        22   12,964           79,421   16
+68   3c: late read data counted         routing     -1.5      --        +3.3         --        19   12,964           79,421   16
+69   3d: clock skew counted (3c89e60)   routing     -55.5     --        +3.2         --        28   12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -104,4 +108,8 @@ to 59 give the ECO's own timing on the sign-off's extraction.
 
 Runs 63 to 65 are those of record 16 (release 1.2). Runs 64 and 65 judged the
 same metal-only DEF; their DRC count is the router's, and the sign-off's
-corner-spacing count is in the record.
+corner-spacing count is in the record. Runs 66 to 69 are the third
+metal-only attempt's steps, timed by ``make metal-eco`` itself on the
+extraction at SS (hold at FF); their DRC count is what the stage's kept pass
+leaves, the router's and its own rule check's, except run 66's, which is the
+sign-off's routing check run alone (``--only routing,drc``).
