@@ -302,7 +302,7 @@ Kind          Master                      Count  Use
 
 The kit has no multiplexer cell, so a select is an ``aoi22`` with an inverter or two NAND levels. Drives are x1, the smallest that the flow allows, and the threshold is LVT, as for the flops, so that a spare on a long net is not the slow end of a path. Counts follow what a typical register or control fix needs: about twice as many two-input gates and inverters as complex gates, and one flop to about eight gates.
 
-Number. 28 islands are spread in proportion to the logic of each unit. The register port, whose registers are the part of the block that firmware reaches and the most likely to change, gets two islands of four times the size at its read data (centred on the ``cross_rdata`` registers, where a new register joins the read mux) and one of the normal size in its ``clk_reg`` front end. A register added there needs a copy of its source, the register itself, a compare or an update and a read term: ENTRIES_PEAK, for example, takes 17 flops and about 90 gates. An island spread by k-means over the whole register core would land up to 100 um from the read mux, and cells that far apart cannot form a path of eight gates at 1.4 GHz. The 31 islands hold 888 spare cells and 31 tie cells, 1.2% of the 78,708 placed cells of release 1.1. Counted by kind: 148 each of ``nand2``, ``nor2`` and ``inv``, 74 each of ``buf``, ``aoi21`` and ``oai21``, 37 each of ``aoi22``, ``xor2`` and ``xnor2``, 111 flops and 31 ties. The flow check counts them by kind in the final layout.
+Number. 28 islands are spread in proportion to the logic of each unit. The register port, whose registers are the part of the block that firmware reaches and the most likely to change, gets two islands of four times the size at its read data (centred on the ``cross_rdata`` registers, where a new register joins the read mux) and one of the normal size in its ``clk_reg`` front end. A register added there needs a copy of its source, the register itself, a compare or an update and a read term: ENTRIES_PEAK, for example, takes 17 to 19 flops and about 90 gates, as its RTL is arranged. An island spread by k-means over the whole register core would land up to 100 um from the read mux, and cells that far apart cannot form a path of eight gates at 1.4 GHz. The 31 islands hold 888 spare cells and 31 tie cells, 1.2% of the 78,708 placed cells of release 1.1. Counted by kind: 148 each of ``nand2``, ``nor2`` and ``inv``, 74 each of ``buf``, ``aoi21`` and ``oai21``, 37 each of ``aoi22``, ``xor2`` and ``xnor2``, 111 flops and 31 ties. The flow check counts them by kind in the final layout.
 
 Placement. Synthesis is flat, so a cell's unit is known from register names alone. Every other cell takes the unit of most of its neighbours on nets of up to 32 pins, pass by pass outward from the registers. Each unit's islands are centred by k-means over its cells (the register port's large ones over its read-data registers), and each centre is moved onto the nearest cell of the unit, so that no island lands on a macro, in the keep-out or in a channel. The cells of an island are put in a block of six columns around the centre (five rows, or twenty for a large island) and legalised by the detailed placer with everything else, so they keep the padding of the padded masters and stay out of every blockage. Routing tracks are not reserved over them.
 
