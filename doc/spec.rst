@@ -317,7 +317,7 @@ Metal-only changes
 
 A change to the function after the base layers are fixed is made by ``make metal-eco`` (``flow/metal_eco``) on the routed, signed-off base layout (``build/flow/eco``). The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). These time the mapping at 400 ps with scaled budgets in place of the 714 ps clock, because wires between spares about double a gate's delay: at 714 ps the mapping built ENTRIES_PEAK's compare 15 gates deep, at 400 ps 11. Its flops map onto spare flops of the right clock.
 
-Spare assignment. Each patch cell may take a free spare of its master in any island. The cells start on the spares nearest to where their connections pull them (a port sits at its base object), and then each in turn moves to another free spare, or trades places with a patch cell of the same master, while that shortens the patch's wires; annealing with a fixed seed follows, which moves groups of cells that no single move shifts, and the descent again. A net's length counts with a weight of 1 + 8 s\ :sup:`2`, where s is the longest chain of patch cells through it over the patch's deepest chain, because the islands lie far apart against what an x1 gate drives in a cycle, and a deep path can afford no long wire; the read data's old D nets count as eight cells deep, since they arrive at the end of the base read mux. The tree clocks the islands' spare flops up to about 110 ps apart, so each ps by which a patch path launches later than it captures costs about as much as 0.5 um of the deepest paths' wire; the clock arrivals are taken at SS from the base layout's extraction (``flow/metal_eco/latency.tcl``). Before the router runs, the stage prints a placement estimate of the patch's worst setup at SS (``flow/metal_eco/estimate.tcl``). Where a port's value is also carried by buffers of the base layout, the copy nearest to its new loads is used, but never the output of a hold buffer.
+Spare assignment. Each patch cell may take a free spare of its master in any island. The cells start on the spares nearest to where their connections pull them (a port sits at its base object). Annealing with a fixed seed then moves a random cell to a random spare of its master near the patch, or trades it with the patch cell that holds that spare, first for the patch's wire length alone and then for its timing, and a descent that tries every such move for each cell in turn ends it. The timing is a model of the patch at SS: the spares follow a linear fit of their Liberty tables for each arc (``flow/metal_eco/delay_model.py``), each wire is its pins' half perimeter with the kit's signal RC and an Elmore delay, and the base layout's extraction gives the rest (``flow/metal_eco/latency.tcl``): the arrival and slew of every base net that carries a port's value, the read data's arrival and required time at its flops, and the clock arrival of each spare flop, which the tree spreads over about 110 ps. The cost is each endpoint's shortfall against a 50 ps margin, the worst one's counted ten times, each net's slew above 240 ps, and a little wire. On the base layout of release 1.2 the model's arrivals at the outputs of a routed and extracted patch's cells were 4 ps early at the median, and eight in ten were within 58 ps. Where a port's value is also carried by buffers of the base layout, the model takes the copy whose value reaches the new loads first, and never the output of a hold buffer. Before the router runs, the stage prints the model's worst setup and slew, and a placement estimate (``flow/metal_eco/estimate.tcl``), whose clock arrivals come from placement and are not those of the tree.
 
 Tie nets. An island's tie net loses the inputs that the patch takes, so it is routed again, and the router strings the remaining inputs in a chain: a large island's 167 inputs saw 381 ps of slew at SS, against 115 ps on the base layout's tree. A rerouted tie net therefore keeps at most 60 inputs, the nearest to the tie cell and its island's free buffers among them. The rest are split by place into runs of at most 30, since a spare BUFx2 gave 346 ps of slew on 54 inputs, each driven by one of the free buffers, whose input stays on the tie net, so every input still sees a constant 0. After routing, the patched layout is extracted and timed at SS and FF, and the report goes to the run record. Only the spares' pins, the patch's nets, the nets that gain or lose a pin and the tie nets change, and no base cell is added, moved, resized or removed.
 

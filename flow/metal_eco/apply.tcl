@@ -9,67 +9,7 @@ source $::env(PATCH_TCL)
 set block [ord::get_db_block]
 global_route -start_incremental
 
-proc fail {message} {
-  utl::error FLW 920 "metal ECO: $message"
-}
-
-proc odb_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [odb_name $name]]
-  if {$inst eq "NULL"} {
-    fail "no instance $name in the base layout"
-  }
-  return $inst
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# nets that carry the same value as this one, through buffers and pairs of
-# inverters
-proc same_value_nets {net {inverted 0}} {
-  set found {}
-  if {!$inverted} {
-    lappend found $net
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    # hold buffers delay on purpose, so their outputs are no copies to take
-    if {[string match spare_* [$inst getName]] || [string match hold* [$inst getName]]} {
-      continue
-    }
-    if {[regexp {^BUF} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[same_value_nets $output $inverted]
-      }
-    } elseif {[regexp {^INV} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[same_value_nets $output [expr {!$inverted}]]
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] nets.tcl]
 
 proc clock_root {net} {
   while {1} {
@@ -124,33 +64,8 @@ dict for {port entry} $points {
     clock {
       set clock_port $object
     }
-    qn {
-      set inst [find_inst $object]
-      set net [[$inst findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        fail "$object has no QN net"
-      }
-      dict set input_nets $port [same_value_nets $net]
-      dict set anchors $port [inst_centre $inst]
-    }
-    after {
-      # the one cell of the given master that all the named nets feed
-      set pattern [lindex $entry 1]
-      set common {}
-      foreach name [lrange $entry 2 end] {
-        set term [$block findNet [odb_name $name]]
-        if {$term eq "NULL"} {
-          fail "no net $name"
-        }
-        set loads [lmap iterm [$term getITerms] { expr {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]] ? [[$iterm getInst] getName] : ""} }]
-        set common [expr {[llength $common] ? [lmap name $common { expr {$name in $loads ? $name : ""} }] : $loads}]
-        set common [lsearch -all -inline -not $common {}]
-      }
-      if {[llength $common] != 1} {
-        fail "[llength $common] $pattern cells are fed by all of [lrange $entry 2 end]"
-      }
-      set inst [$block findInst [lindex $common 0]]
-      set net [[$inst findITerm Y] getNet]
+    qn - after {
+      lassign [point_net $entry] net inst
       dict set input_nets $port [same_value_nets $net]
       dict set anchors $port [inst_centre $inst]
     }
@@ -247,9 +162,7 @@ proc spare_master {patch_master} {
 # Each patch cell takes a free spare of its master anywhere on the die. The
 # cells start on the spares nearest to where their neighbours pull them, and
 # then move, or trade places with a patch cell of the same master, while that
-# shortens the patch's wires. A net's length is weighted by the longest path
-# of patch cells through it, since the islands are far apart compared with a
-# gate's reach at 1.4 GHz and a long path can afford no long wire.
+# lowers the cost of the patch's timing below.
 set db_masters {}
 dict for {name master} $cell_masters {
   set spare_name [spare_master $master]
@@ -267,7 +180,8 @@ proc pin_is_output {lib_master pin} {
   expr {[$mterm getIoType] eq "OUTPUT"}
 }
 
-# logic depth: cells from a register or port to each net, and from it on
+# logic depth: cells from a register or port to each net, and from it on,
+# which orders the gates for timing
 set net_driver_cell {}
 set cell_inputs {}
 set cell_output {}
@@ -293,16 +207,6 @@ set depth_out {}
 dict for {net pins} $net_pins {
   dict set depth_in $net 0
   dict set depth_out $net 0
-}
-# A base D net taken as an input (the read data's old value) arrives at the
-# end of the base logic, about eight cells into the cycle: in the layout of
-# run 65's successor, a read OR placed 45 um from its register missed setup
-# by 105 ps on the base read path.
-set late_depth 8
-dict for {port entry} $points {
-  if {[lindex $entry 0] eq "d" && [dict get $port_directions $port] eq "input" && [dict exists $depth_in $port]} {
-    dict set depth_in $port $late_depth
-  }
 }
 for {set round 0} {$round < [dict size $cell_masters] + 1} {incr round} {
   set moved 0
@@ -335,12 +239,6 @@ set deepest 1
 dict for {net pins} $net_pins {
   set deepest [expr {max($deepest, [dict get $depth_in $net] + [dict get $depth_out $net])}]
 }
-set net_weight {}
-dict for {net pins} $net_pins {
-  set share [expr {double([dict get $depth_in $net] + [dict get $depth_out $net]) / $deepest}]
-  dict set net_weight $net [expr {1.0 + 8.0 * $share * $share}]
-}
-
 # free spares by master, with their places
 set spare_place {}
 dict for {master spares} $free {
@@ -357,124 +255,274 @@ dict for {net pins} $net_pins {
     dict set cell_nets [lindex $entry 0] $net 1
   }
 }
-proc net_cost {net} {
-  global net_pins anchors clock_port location net_weight
-  set xs {}
-  set ys {}
-  foreach entry [dict get $net_pins $net] {
-    lassign [dict get $location [lindex $entry 0]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[dict exists $anchors $net]} {
-    lassign [dict get $anchors $net] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  expr {[dict get $net_weight $net] * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
-}
-
-# Clock arrival of each spare flop at SS on the base layout (latency.tcl).
-# The tree clocks the islands up to about 110 ps apart, so a patch path from
-# a flop clocked late into one clocked early costs a penalty for each ps by
-# which it comes late: 4,000 units, about what 0.5 um of the deepest paths'
-# wire costs, since an x1 gate loses about 1.5 ps on each um at SS.
-set skew_cost 4000.0
-set latency_at {}
-set channel [open $::env(LATENCY)]
-set latency_count 0
+# Timing of an assignment, at SS. The spares follow a linear delay model
+# (delay_model.py) and each wire is its pins' half perimeter, longer for many
+# pins, with the kit's signal RC and an Elmore delay. The base layout gives
+# the rest (latency.tcl): the arrival and slew of every net that can feed an
+# input, the read data's arrival and required time at its flops, and the
+# clock arrival of every spare flop, which the tree spreads over about 110 ps.
+set wire_resistance 0.0323
+set wire_capacitance 0.173
+set channel [open $::env(DELAY_MODEL)]
 foreach line [split [string trim [read $channel]] "\n"] {
-  lassign $line name arrival
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![string is double -strict $arrival]} {
-    fail "latency line '$line' names no spare flop with a number"
+  lassign $line kind master pin
+  switch $kind {
+    delay - slew {
+      set model_${kind}($master/$pin/[lindex $line 3]) [lrange $line 4 end]
+    }
+    cap - setup {
+      set model_${kind}($master/$pin) [lindex $line 3]
+    }
+    default {
+      fail "delay model line '$line' is not understood"
+    }
   }
-  dict set latency_at [join [inst_centre $inst] ,] $arrival
-  incr latency_count
 }
 close $channel
-if {$latency_count == 0} {
-  fail "no spare flop latencies in $::env(LATENCY)"
+
+set latency_at {}
+set budget inf
+set channel [open $::env(LATENCY)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  switch [lindex $line 0] {
+    clock {
+      lassign $line - name arrival
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string is double -strict $arrival]} {
+        fail "latency line '$line' names no spare flop with a number"
+      }
+      dict set latency_at [join [inst_centre $inst] ,] $arrival
+    }
+    net {
+      lassign $line - name arrival slew
+      set base_timing($name) [list $arrival $slew]
+    }
+    pin {
+      lassign $line - name arrival slew required clock
+      set pin_timing($name) [list $arrival $slew $required]
+      # the cycle that a spare flop's data pin has, as a base flop's has it
+      set budget [expr {min($budget, $required - $clock)}]
+    }
+    default {
+      fail "latency line '$line' is not understood"
+    }
+  }
+}
+close $channel
+if {![dict size $latency_at] || $budget == inf} {
+  fail "no spare flop latencies or data pin timing in $::env(LATENCY)"
 }
 
-# flop pairs joined by patch gates: launch, capture
-set launches {}
-proc net_launches {net} {
-  global launches net_driver_cell sequential cell_inputs
-  if {[dict exists $launches $net]} {
-    return [dict get $launches $net]
+# nets as the timing sees them: the patch cells on each, the base objects of
+# its ports, and the cells in order of depth
+set timed_nets {}
+set net_cells {}
+set net_load_cap {}
+set net_taps {}
+set net_endpoint {}
+dict for {net pins} $net_pins {
+  if {$net eq "clk"} {
+    continue
   }
-  dict set launches $net {}
-  set found {}
-  if {[dict exists $net_driver_cell $net]} {
-    set driver [dict get $net_driver_cell $net]
-    if {[dict exists $sequential $driver]} {
-      set found [list $driver]
-    } elseif {[dict exists $cell_inputs $driver]} {
-      foreach input [dict get $cell_inputs $driver] {
-        foreach launch [net_launches $input] {
-          if {$launch ni $found} {
-            lappend found $launch
-          }
+  lappend timed_nets $net
+  set cap 0.0
+  set names {}
+  foreach entry $pins {
+    lassign $entry name pin
+    lappend names $name
+    set master [spare_master [dict get $cell_masters $name]]
+    if {[dict exists $cell_output $name] && [dict get $cell_output $name] eq $net} {
+      continue
+    }
+    if {![info exists model_cap($master/$pin)]} {
+      fail "the delay model has no pin $master/$pin"
+    }
+    set cap [expr {$cap + $model_cap($master/$pin)}]
+  }
+  dict set net_cells $net $names
+  if {[dict exists $output_pins $net]} {
+    set inst [[dict get $output_pins $net] getInst]
+    set cap [expr {$cap + $model_cap(SDFHx1_ASAP7_75t_L/D)}]
+    if {![info exists pin_timing([$inst getName])]} {
+      fail "no base timing at [$inst getName]"
+    }
+    dict set net_endpoint $net [list [inst_centre $inst] [lindex $pin_timing([$inst getName]) 2]]
+  }
+  dict set net_load_cap $net $cap
+  if {[dict exists $input_nets $net]} {
+    set taps {}
+    foreach candidate [dict get $input_nets $net] {
+      set name [$candidate getName]
+      set driver [net_driver $candidate]
+      if {[lindex [dict get $points $net] 0] eq "d"} {
+        # the old read data, as it arrives at its flop
+        set inst [[lindex [point_net [dict get $points $net]] 1] getName]
+        lassign $pin_timing($inst) arrival slew
+      } elseif {[info exists base_timing($name)]} {
+        lassign $base_timing($name) arrival slew
+      } else {
+        fail "no base timing for net $name"
+      }
+      # extra load slows a base driver by its drive strength
+      set strength 1.0
+      if {$driver ne "NULL"} {
+        regexp {x(\d+)(?:p(\d+))?} [[$driver getMaster] getName] -> whole fraction
+        set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+      }
+      set place [expr {$driver eq "NULL" ? [dict get $anchors $net] : [inst_centre $driver]}]
+      lappend taps [list $candidate $place $arrival $slew [expr {5.3 / max($strength, 0.5)}] [expr {11.0 / max($strength, 0.5)}]]
+    }
+    dict set net_taps $net $taps
+  }
+}
+set gates {}
+dict for {name net} $cell_output {
+  if {![dict exists $sequential $name]} {
+    lappend gates [list $name [dict get $depth_in $net]]
+  }
+}
+set comb_order [lmap entry [lsort -integer -index 1 $gates] { lindex $entry 0 }]
+# each cell's arcs: the net on the input pin and the arc's model
+set cell_arcs {}
+dict for {net pins} $net_pins {
+  foreach entry $pins {
+    lassign $entry name pin
+    set master [spare_master [dict get $cell_masters $name]]
+    if {[dict exists $cell_output $name] && [dict get $cell_output $name] eq $net} {
+      continue
+    }
+    if {[dict exists $sequential $name]} {
+      if {$pin ne "CLK"} {
+        continue
+      }
+      set arc $master/CLK/QN
+    } else {
+      set arc $master/$pin/Y
+    }
+    if {![info exists model_delay($arc)]} {
+      fail "the delay model has no arc $arc"
+    }
+    dict lappend cell_arcs $name [concat [list $net] $model_delay($arc) $model_slew($arc)]
+  }
+}
+
+# wire of a net: length in um, load in fF and Elmore delay in ps
+proc wire {xs ys count cap} {
+  global wire_resistance wire_capacitance
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set length [expr {$span * (1.0 + 0.1 * max(0, $count - 3))}]
+  set load [expr {$wire_capacitance * $length + $cap}]
+  list $length $load [expr {$wire_resistance * $span * ($wire_capacitance * $length / 2.0 + $cap)}]
+}
+
+# The cost of an assignment in ps: each endpoint's shortfall against a
+# margin that covers the routed wires' detours, the worst one's ten times
+# more, each net's slew above a target, and a little for wire.
+set wire_only 0
+set slack_margin 50.0
+set slew_target 240.0
+set wire_weight 0.02
+set worst_weight 10.0
+proc assignment_cost {{report ""}} {
+  global timed_nets net_cells net_load_cap net_taps net_endpoint location cell_output cell_inputs cell_arcs
+  global sequential latency_at budget comb_order slack_margin slew_target wire_weight worst_weight chosen_taps wire_only
+  set cost 0.0
+  foreach net $timed_nets {
+    set xs {}
+    set ys {}
+    foreach name [dict get $net_cells $net] {
+      lassign [dict get $location $name] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set count [llength $xs]
+    if {[dict exists $net_endpoint $net]} {
+      lassign [lindex [dict get $net_endpoint $net] 0] x y
+      lappend xs $x
+      lappend ys $y
+      incr count
+    }
+    set cap [dict get $net_load_cap $net]
+    if {[dict exists $net_taps $net]} {
+      set best inf
+      foreach tap [dict get $net_taps $net] {
+        lassign $tap candidate place arrival slew delay_per_ff slew_per_ff
+        lassign [wire [concat $xs [lindex $place 0]] [concat $ys [lindex $place 1]] [expr {$count + 1}] $cap] length load elmore
+        set at [expr {$arrival + $delay_per_ff * $load + $elmore}]
+        if {$at < $best} {
+          set best $at
+          set arrive($net) $at
+          set slope($net) [expr {$slew + $slew_per_ff * $load + $elmore}]
+          set span $length
+          dict set chosen_taps $net $candidate
         }
       }
+    } else {
+      lassign [wire $xs $ys $count $cap] span load elmore
+      set net_load($net) $load
+      set net_elmore($net) $elmore
     }
+    set cost [expr {$cost + $wire_weight * $span}]
   }
-  dict set launches $net $found
-  return $found
-}
-set pairs_of {}
-set flop_pairs {}
-foreach capture [dict keys $sequential] {
-  foreach input [dict get $cell_inputs $capture] {
-    foreach launch [net_launches $input] {
-      if {$launch ne $capture && ![dict exists $flop_pairs "$launch $capture"]} {
-        dict set flop_pairs "$launch $capture" 1
-        dict lappend pairs_of $launch [list $launch $capture]
-        dict lappend pairs_of $capture [list $launch $capture]
-      }
-    }
+  if {$wire_only} {
+    return [expr {$cost / $wire_weight}]
   }
-}
 
-proc pair_cost {pair} {
-  global location latency_at skew_cost
-  lassign $pair launch capture
-  set late [expr {[dict get $latency_at [join [dict get $location $launch] ,]] - [dict get $latency_at [join [dict get $location $capture] ,]]}]
-  expr {$late > 0 ? $skew_cost * $late : 0.0}
-}
-
-proc skew_total {} {
-  global flop_pairs
-  set cost 0.0
-  foreach pair [dict keys $flop_pairs] {
-    set cost [expr {$cost + [pair_cost $pair]}]
+  # flops launch at their clock arrival, gates in order of depth
+  foreach name [dict keys $sequential] {
+    set net [dict get $cell_output $name]
+    lassign [lindex [dict get $cell_arcs $name] 0] - a b c d e f
+    set load $net_load($net)
+    set arrive($net) [expr {[dict get $latency_at [join [dict get $location $name] ,]] + $a + $b * 40.0 + $c * $load + $net_elmore($net)}]
+    set slope($net) [expr {$d + $e * 40.0 + $f * $load + $net_elmore($net)}]
   }
-  return $cost
-}
-
-proc cells_cost {names} {
-  global cell_nets pairs_of
-  set nets {}
-  set pairs {}
-  foreach name $names {
-    if {[dict exists $cell_nets $name]} {
-      foreach net [dict keys [dict get $cell_nets $name]] {
-        dict set nets $net 1
-      }
+  foreach name $comb_order {
+    set net [dict get $cell_output $name]
+    set load $net_load($net)
+    set at 0.0
+    set out 0.0
+    foreach arc [dict get $cell_arcs $name] {
+      lassign $arc input a b c d e f
+      set at [expr {max($at, $arrive($input) + $a + $b * $slope($input) + $c * $load)}]
+      set out [expr {max($out, $d + $e * $slope($input) + $f * $load)}]
     }
-    if {[dict exists $pairs_of $name]} {
-      foreach pair [dict get $pairs_of $name] {
-        dict set pairs $pair 1
-      }
+    set arrive($net) [expr {$at + $net_elmore($net)}]
+    set slope($net) [expr {$out + $net_elmore($net)}]
+  }
+
+  set worst inf
+  set worst_slew 0.0
+  foreach net $timed_nets {
+    if {$slope($net) > $slew_target} {
+      set cost [expr {$cost + 0.5 * ($slope($net) - $slew_target)}]
     }
+    set worst_slew [expr {max($worst_slew, $slope($net))}]
   }
-  set cost 0.0
-  foreach net [dict keys $nets] {
-    set cost [expr {$cost + [net_cost $net]}]
+  foreach name [dict keys $sequential] {
+    set net [lindex [dict get $cell_inputs $name] 0]
+    set slack [expr {[dict get $latency_at [join [dict get $location $name] ,]] + $budget - $arrive($net)}]
+    set cost [expr {$cost + max(0.0, $slack_margin - $slack)}]
+    set worst [expr {min($worst, $slack)}]
   }
-  foreach pair [dict keys $pairs] {
-    set cost [expr {$cost + [pair_cost $pair]}]
+  dict for {net endpoint} $net_endpoint {
+    set slack [expr {[lindex $endpoint 1] - $arrive($net)}]
+    set cost [expr {$cost + max(0.0, $slack_margin - $slack)}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  set cost [expr {$cost + $worst_weight * max(0.0, $slack_margin - $worst)}]
+  if {$report ne ""} {
+    upvar $report figures
+    set figures [list $worst $worst_slew]
+    if {[info exists ::env(ECO_MODEL_DUMP)]} {
+      set channel [open $::env(ECO_MODEL_DUMP) w]
+      foreach net $timed_nets {
+        puts $channel [list $net [format %.1f $arrive($net)] [format %.1f $slope($net)] [expr {[info exists net_load($net)] ? [format %.1f $net_load($net)] : "-"}] [expr {[info exists net_elmore($net)] ? [format %.1f $net_elmore($net)] : "-"}]]
+      }
+      foreach name [dict keys $sequential] {
+        puts $channel [list flop $name [dict get $latency_at [join [dict get $location $name] ,]]]
+      }
+      close $channel
+    }
   }
   return $cost
 }
@@ -510,91 +558,10 @@ foreach entry $order {
   dict set location $name [dict get $spare_place $spare]
 }
 
-# improve: the best move or trade of each cell in turn, until none shortens,
-# then annealing (a fixed seed, so the stage repeats exactly), which leaves
-# the groups of cells that a single move cannot shift, and the descent again
-set cells_of_master {}
-dict for {name master} $cell_masters {
-  dict lappend cells_of_master [spare_master $master] $name
-}
-set start_cost 0.0
-dict for {net pins} $net_pins {
-  if {$net ne "clk"} {
-    set start_cost [expr {$start_cost + [net_cost $net]}]
-  }
-}
-set start_cost [expr {$start_cost + [skew_total]}]
-proc descend {} {
-  global order free location assigned spare_place cells_of_master
-  for {set round 0} {$round < 30} {incr round} {
-    set improved 0
-    foreach entry $order {
-      lassign $entry name master
-      set wanted [spare_master $master]
-      set here [dict get $location $name]
-      set before [cells_cost [list $name]]
-      set best_gain 1e-6
-      set best_move ""
-      set index 0
-      foreach spare [dict get $free $wanted] {
-        dict set location $name [dict get $spare_place $spare]
-        set gain [expr {$before - [cells_cost [list $name]]}]
-        if {$gain > $best_gain} {
-          set best_gain $gain
-          set best_move [list free $index]
-        }
-        incr index
-      }
-      dict set location $name $here
-      foreach other [dict get $cells_of_master $wanted] {
-        if {$other eq $name} {
-          continue
-        }
-        set there [dict get $location $other]
-        set pair_before [cells_cost [list $name $other]]
-        dict set location $name $there
-        dict set location $other $here
-        set gain [expr {$pair_before - [cells_cost [list $name $other]]}]
-        dict set location $name $here
-        dict set location $other $there
-        if {$gain > $best_gain} {
-          set best_gain $gain
-          set best_move [list trade $other]
-        }
-      }
-      if {$best_move eq ""} {
-        continue
-      }
-      set improved 1
-      lassign $best_move kind target
-      if {$kind eq "free"} {
-        set spare [lindex [dict get $free $wanted] $target]
-        dict set free $wanted [lreplace [dict get $free $wanted] $target $target [dict get $assigned $name]]
-        dict set assigned $name $spare
-        dict set location $name [dict get $spare_place $spare]
-      } else {
-        set spare [dict get $assigned $target]
-        dict set assigned $target [dict get $assigned $name]
-        dict set assigned $name $spare
-        dict set location $target $here
-        dict set location $name [dict get $spare_place $spare]
-      }
-    }
-    if {!$improved} {
-      break
-    }
-  }
-  return $round
-}
-
-set rounds [descend]
-
-# Annealing: a random cell tries a random spare of its master near the
-# patch (a trade if another patch cell holds it), and a longer result is
-# taken with probability exp(-longer / T); T falls from 300 um to 0.1 um
-# (lengths weighted as above), enough to move a group of cells that sits
-# on a far island.
-expr {srand(1)}
+# improve: the spares of each master near the patch's base objects, its own
+# among them, are tried for each cell in turn, a move or a trade, while the
+# cost falls; then annealing (a fixed seed, so the stage repeats exactly)
+# and the same descent again
 set xs [lmap entry [dict values $anchors] { lindex $entry 0 }]
 set ys [lmap entry [dict values $anchors] { lindex $entry 1 }]
 set margin 30000
@@ -628,62 +595,133 @@ dict for {master spares} $free {
 dict for {name spare} $assigned {
   dict lappend every_spare [spare_master [dict get $cell_masters $name]] $spare
 }
-set cells [dict keys $cell_masters]
-set cost 0.0
-dict for {net pins} $net_pins {
-  if {$net ne "clk"} {
-    set cost [expr {$cost + [net_cost $net]}]
-  }
-}
-set cost [expr {$cost + [skew_total]}]
-set best_cost $cost
-set best_assigned $assigned
-set temperature 300000.0
-set steps 150000
-set cooling [expr {pow(100.0 / $temperature, 100.0 / $steps)}]
-for {set step 0} {$step < $steps} {incr step} {
-  if {$step % 100 == 99} {
-    set temperature [expr {$temperature * $cooling}]
-  }
-  set name [lindex $cells [expr {int(rand() * [llength $cells])}]]
-  set pool [dict get $pools [spare_master [dict get $cell_masters $name]]]
-  set spare [lindex $pool [expr {int(rand() * [llength $pool])}]]
+
+proc place_cell {name spare} {
+  global assigned owner location spare_place
   set current [dict get $assigned $name]
-  if {$spare eq $current} {
-    continue
-  }
   set other [expr {[dict exists $owner $spare] ? [dict get $owner $spare] : ""}]
-  set touched [expr {$other eq "" ? [list $name] : [list $name $other]}]
-  set before [cells_cost $touched]
+  dict set assigned $name $spare
+  dict set owner $spare $name
   dict set location $name [dict get $spare_place $spare]
   if {$other ne ""} {
+    dict set assigned $other $current
+    dict set owner $current $other
     dict set location $other [dict get $spare_place $current]
-  }
-  set delta [expr {[cells_cost $touched] - $before}]
-  if {$delta <= 0 || rand() < exp(-$delta / $temperature)} {
-    dict set assigned $name $spare
-    dict set owner $spare $name
-    if {$other ne ""} {
-      dict set assigned $other $current
-      dict set owner $current $other
-    } else {
-      dict unset owner $current
-    }
-    set cost [expr {$cost + $delta}]
-    if {$cost < $best_cost - 1e-6} {
-      set best_cost $cost
-      set best_assigned $assigned
-    }
   } else {
-    dict set location $name [dict get $spare_place $current]
-    if {$other ne ""} {
-      dict set location $other [dict get $spare_place $spare]
-    }
+    dict unset owner $current
   }
 }
-set assigned $best_assigned
-dict for {name spare} $assigned {
-  dict set location $name [dict get $spare_place $spare]
+
+# a recorded assignment (a report of this stage) is taken as it is
+if {[info exists ::env(ECO_ASSIGNMENT)]} {
+  set channel [open $::env(ECO_ASSIGNMENT)]
+  set listed 0
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2 && [dict exists $cell_masters [lindex $line 0]]} {
+      set spare [$block findInst [lindex $line 1]]
+      if {$spare eq "NULL"} {
+        fail "recorded spare [lindex $line 1] is not in the layout"
+      }
+      dict set spare_place $spare [inst_centre $spare]
+      place_cell [lindex $line 0] $spare
+      incr listed
+    }
+  }
+  close $channel
+  if {$listed != [dict size $cell_masters]} {
+    fail "the recorded assignment places $listed of [dict size $cell_masters] patch cells"
+  }
+}
+
+set start_cost [assignment_cost]
+proc descend {} {
+  global order pools assigned cost
+  for {set round 0} {$round < 6} {incr round} {
+    set improved 0
+    foreach entry $order {
+      lassign $entry name master
+      set here [dict get $assigned $name]
+      set best_cost [expr {$cost - 1e-6}]
+      set best_spare ""
+      foreach spare [dict get $pools [spare_master $master]] {
+        if {$spare eq $here} {
+          continue
+        }
+        place_cell $name $spare
+        set trial [assignment_cost]
+        place_cell $name $here
+        if {$trial < $best_cost} {
+          set best_cost $trial
+          set best_spare $spare
+        }
+      }
+      if {$best_spare ne ""} {
+        place_cell $name $best_spare
+        set cost $best_cost
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $round
+}
+# Annealing: a random cell tries a random spare of its pool, a trade if
+# another patch cell holds it, and a costlier result is taken with
+# probability exp(-rise / T). Timed from the start, it stayed in a poor
+# placement of the patch (-126 ps modelled, against +29 ps from an
+# assignment made for wire), so it first anneals the wire alone, T falling
+# from 300 um to 0.1 um, and then the cost, T falling from 100 ps to
+# 0.02 ps (+37 ps modelled; from 20 ps it stopped at -18 ps).
+proc anneal {first last steps} {
+  global cells pools cell_masters assigned owner location spare_place
+  set cost [assignment_cost]
+  set best_cost $cost
+  set best_assigned $assigned
+  set temperature $first
+  set cooling [expr {pow($last / $first, 100.0 / max($steps, 100))}]
+  for {set step 0} {$step < $steps} {incr step} {
+    if {$step % 100 == 99} {
+      set temperature [expr {$temperature * $cooling}]
+    }
+    set name [lindex $cells [expr {int(rand() * [llength $cells])}]]
+    set pool [dict get $pools [spare_master [dict get $cell_masters $name]]]
+    set spare [lindex $pool [expr {int(rand() * [llength $pool])}]]
+    set current [dict get $assigned $name]
+    if {$spare eq $current} {
+      continue
+    }
+    place_cell $name $spare
+    set trial [assignment_cost]
+    set delta [expr {$trial - $cost}]
+    if {$delta <= 0 || rand() < exp(-$delta / $temperature)} {
+      set cost $trial
+      if {$cost < $best_cost - 1e-6} {
+        set best_cost $cost
+        set best_assigned $assigned
+      }
+    } else {
+      place_cell $name $current
+    }
+  }
+  set assigned $best_assigned
+  set owner {}
+  dict for {name spare} $assigned {
+    dict set location $name [dict get $spare_place $spare]
+    dict set owner $spare $name
+  }
+}
+expr {srand(1)}
+set cells [dict keys $cell_masters]
+set rounds 0
+if {![info exists ::env(ECO_ASSIGNMENT)]} {
+  set wire_only 1
+  anneal 300.0 0.1 150000
+  set wire_only 0
+  anneal 100.0 0.02 $::env(ECO_ANNEALING_STEPS)
+  set cost [assignment_cost]
+  set rounds [descend]
 }
 set taken {}
 dict for {name spare} $assigned {
@@ -698,14 +736,8 @@ dict for {master spares} $every_spare {
     }
   }
 }
-set rounds [expr {$rounds + [descend]}]
-set end_cost 0.0
-dict for {net pins} $net_pins {
-  if {$net ne "clk"} {
-    set end_cost [expr {$end_cost + [net_cost $net]}]
-  }
-}
-set end_cost [expr {$end_cost + [skew_total]}]
+set end_cost [assignment_cost figures]
+lassign $figures worst_slack worst_slew
 set chosen {}
 dict for {name spare} $assigned {
   regexp {^(spare_[0-9]+)_} [$spare getName] -> island
@@ -717,7 +749,7 @@ dict for {name spare} $assigned {
     }
   }
 }
-puts "metal ECO: patch cost (weighted wire and clock skew) [format %.0f [expr {$start_cost / 1000.0}]] at the start, [format %.0f [expr {$end_cost / 1000.0}]] after annealing and $rounds rounds of descent, deepest path $deepest cells"
+puts "metal ECO: patch cost [format %.1f $start_cost] ps at the start, [format %.1f $end_cost] ps after annealing and $rounds rounds of descent; modelled worst setup [format %.1f $worst_slack] ps, worst slew [format %.1f $worst_slew] ps, deepest path $deepest cells"
 puts "metal ECO: the patch takes [dict size $chosen] islands, [join [lsort -dictionary [dict keys $chosen]] { }]"
 
 # base net of each patch net
@@ -732,23 +764,8 @@ dict for {net pins} $net_pins {
     continue
   }
   if {[dict exists $input_nets $net]} {
-    # the candidate nearest to the loads that it feeds
-    set loads [lmap entry $pins { inst_centre [dict get $assigned [lindex $entry 0]] }]
-    set best ""
-    set best_distance inf
-    foreach candidate [dict get $input_nets $net] {
-      set driver [net_driver $candidate]
-      lassign [expr {$driver eq "NULL" ? [dict get $anchors $net] : [inst_centre $driver]}] dx dy
-      set distance 0
-      foreach load $loads {
-        set distance [expr {$distance + abs([lindex $load 0] - $dx) + abs([lindex $load 1] - $dy)}]
-      }
-      if {$distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
-    dict set patch_net $net $best
+    # the copy whose value reaches the loads first
+    dict set patch_net $net [dict get $chosen_taps $net]
     continue
   }
   set driver ""

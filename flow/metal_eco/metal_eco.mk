@@ -27,10 +27,12 @@ ECO_TOP_LAYER = M7
 # violations after each pass (40, 48, 50).
 ECO_ROUTE_ITERATIONS = 24
 ECO_ROUTE_PASSES = 6
+# steps of the spare assignment's timed annealing
+ECO_ANNEALING_STEPS = 300000
 
 METAL_ECO_INPUTS = flow/metal_eco/metal_eco.mk flow/metal_eco/patch.sv flow/metal_eco/patch.sdc tools/tools.mk flow/metal_eco/points.txt \
 	flow/metal_eco/spare_lib.py flow/metal_eco/patch_cells.py flow/metal_eco/apply.tcl flow/metal_eco/hold.tcl \
-	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
+	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/delay_model.py flow/metal_eco/nets.tcl flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
 	flow/eco/extract.tcl flow/spares/plan.txt
 
 # the new RTL, synthesized as the reference netlist of the metal-only layout
@@ -51,16 +53,19 @@ metal-eco: eco
 	  rm -rf $(METAL_ECO) $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO)/route $(METAL_ECO_RESULTS) \
 	    $(FLOW_WORK)/logs/asap7/$(TOP)/metal_eco $(FLOW_WORK)/reports/asap7/$(TOP)/metal_eco && \
 	  python3 flow/metal_eco/spare_lib.py $(METAL_ECO)/spares.lib flow/spares/plan.txt $(METAL_ECO_LIBS) && \
+	  python3 flow/metal_eco/delay_model.py $(METAL_ECO)/delay_model.txt flow/spares/plan.txt $(METAL_ECO_LIBS) && \
 	  $(call synthesize_patch,ulu_metal_eco_patch,$(METAL_ECO)/spares.lib,$(METAL_ECO)/patch.v,flow/metal_eco/patch.sv,flow/metal_eco/patch.sdc) \
 	    > $(METAL_ECO)/patch.log 2>&1 && \
 	  python3 flow/metal_eco/patch_cells.py $(METAL_ECO)/patch.v $(METAL_ECO)/patch.tcl && \
 	  $(metal_eco_env) DEF_FILE=$(abspath $(ECO)/$(TOP).def) SPEF_FILE=$(abspath $(ECO)/$(TOP).spef) LEDUC_SDC=$(abspath constraints/func.sdc) \
-	    LATENCY_OUT=$(abspath $(METAL_ECO)/latency.txt) $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/latency.tcl \
+	    POINTS=flow/metal_eco/points.txt LATENCY_OUT=$(abspath $(METAL_ECO)/latency.txt) $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/latency.tcl \
 	    > $(METAL_ECO)/latency.log 2>&1 && tail -n 1 $(METAL_ECO)/latency.log && \
 	  $(metal_eco_env) DB_IN=$(abspath $(ECO)/$(TOP).odb) PLATFORM_DIR=$(METAL_ECO_KIT) PATCH_TCL=$(abspath $(METAL_ECO)/patch.tcl) \
 	    POINTS=flow/metal_eco/points.txt REPORT_DIR=$(abspath $(METAL_ECO)) GUIDES_OUT=$(abspath $(METAL_ECO)/route/eco.guide) \
 	    DEF_OUT=$(abspath $(METAL_ECO)/patched.def) CHANGED_OUT=$(abspath $(METAL_ECO)/changed.txt) \
 	    REPORT_FILE=$(abspath $(METAL_ECO)/spares_used.txt) LATENCY=$(abspath $(METAL_ECO)/latency.txt) \
+	    DELAY_MODEL=$(abspath $(METAL_ECO)/delay_model.txt) ECO_ANNEALING_STEPS=$(ECO_ANNEALING_STEPS) \
+	    ECO_MODEL_DUMP=$(abspath $(METAL_ECO)/model_timing.txt) \
 	    $(router_session) flow/metal_eco/apply.tcl > $(METAL_ECO)/apply.log 2>&1 && \
 	  grep -h "^metal ECO" $(METAL_ECO)/apply.log && \
 	  $(metal_eco_env) TIMING_CORNER=SS DEF_FILE=$(abspath $(METAL_ECO)/patched.def) LEDUC_SDC=$(abspath constraints/func.sdc) \
