@@ -22,8 +22,12 @@ ECO_TOP_LAYER = M7
 # those between a new and a held wire that the rule check of the spliced
 # layout found (the router does not check corner spacing against the held
 # shapes); hold.tcl frees signal nets of up to eight pins. The pass with the
-# fewest of both is kept, the later one of equals, and the sign-off's routing
-# check judges it. Blocking the places of those violations instead left more
+# fewest of both is kept, the later one of equals. Where a new wire's end
+# still meets a held wire's corner, corners.tcl extends the end into a
+# parallel run, and the extended route is kept unless the rule check finds
+# more violations in it; the sign-off's routing check judges the result. A
+# freed net whose pin the router loses (DRT-0206) is held again from then on,
+# and the passes go on. Blocking the places of those violations instead left more
 # violations after each pass (40, 48, 50).
 ECO_ROUTE_ITERATIONS = 24
 ECO_ROUTE_PASSES = 6
@@ -32,7 +36,7 @@ ECO_ANNEALING_STEPS = 300000
 
 METAL_ECO_INPUTS = flow/metal_eco/metal_eco.mk flow/metal_eco/patch.sv flow/metal_eco/patch.sdc tools/tools.mk flow/metal_eco/points.txt \
 	flow/metal_eco/spare_lib.py flow/metal_eco/patch_cells.py flow/metal_eco/apply.tcl flow/metal_eco/hold.tcl \
-	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/delay_model.py flow/metal_eco/nets.tcl flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
+	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/delay_model.py flow/metal_eco/nets.tcl flow/metal_eco/corners.tcl flow/metal_eco/extend.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
 	flow/eco/extract.tcl flow/spares/plan.txt
 
 # the new RTL, synthesized as the reference netlist of the metal-only layout
@@ -71,7 +75,7 @@ metal-eco: eco
 	  $(metal_eco_env) TIMING_CORNER=SS DEF_FILE=$(abspath $(METAL_ECO)/patched.def) LEDUC_SDC=$(abspath constraints/func.sdc) \
 	    $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/estimate.tcl > $(METAL_ECO)/estimate_SS.txt 2>&1 && \
 	  grep -h "^metal ECO estimate" $(METAL_ECO)/estimate_SS.txt && \
-	  touch $(METAL_ECO)/route/free.txt && best=-1 && \
+	  touch $(METAL_ECO)/route/free.txt $(METAL_ECO)/route/held.txt && best=-1 && \
 	  for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/patched.def) CHANGED_NETS=$(abspath $(METAL_ECO)/changed.txt) \
 	      FREE_NETS=$(abspath $(METAL_ECO)/route/free.txt) ROUTE_NETS_OUT=$(abspath $(METAL_ECO)/route/nets.txt) \
@@ -83,7 +87,16 @@ metal-eco: eco
 	      CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) DRC_OUT=$(abspath $(METAL_ECO)/route/drc_$$pass.rpt) \
 	      DEF_OUT=$(abspath $(METAL_ECO)/route/routed.def) \
 	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/route.tcl > $(METAL_ECO)/route/route_$$pass.log 2>&1 || \
-	      { if [ $$best -lt 0 ]; then exit 1; fi; echo "metal-eco: route pass $$pass stopped (route_$$pass.log); the passes end"; break; }; \
+	      { sed -n 's/.*checkConnectivity break. net \([^ ]*\).*/\1/p' $(METAL_ECO)/route/route_$$pass.log | sort -u > $(METAL_ECO)/route/broken_$$pass.txt; \
+	        freed=yes; for net in $$(cat $(METAL_ECO)/route/broken_$$pass.txt); do grep -qxF "$$net" $(METAL_ECO)/route/free.txt || freed=no; done; \
+	        if [ $$best -ge 0 ] && [ -s $(METAL_ECO)/route/broken_$$pass.txt ] && [ $$freed = yes ]; then \
+	          cat $(METAL_ECO)/route/broken_$$pass.txt >> $(METAL_ECO)/route/held.txt; \
+	          { grep -vxFf $(METAL_ECO)/route/held.txt $(METAL_ECO)/route/free.txt || true; } > $(METAL_ECO)/route/free_kept.txt; \
+	          mv $(METAL_ECO)/route/free_kept.txt $(METAL_ECO)/route/free.txt; \
+	          echo "metal-eco: route pass $$pass lost a pin of freed nets $$(tr '\n' ' ' < $(METAL_ECO)/route/broken_$$pass.txt)and holds them from now on"; \
+	          continue; \
+	        fi; \
+	        if [ $$best -lt 0 ]; then exit 1; fi; echo "metal-eco: route pass $$pass stopped (route_$$pass.log); the passes end"; break; }; \
 	    python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/nets.txt \
 	      $(METAL_ECO)/route/spliced.def || exit 1; \
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/spliced.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) \
@@ -94,14 +107,35 @@ metal-eco: eco
 	    spliced=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/check_$$pass.rpt $(METAL_ECO)/route/nets.txt \
 	      $(METAL_ECO)/route/free.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
 	    if [ -z "$$own" ] || [ -z "$$spliced" ]; then echo "metal-eco: a violation report of pass $$pass was not read"; exit 1; fi; \
+	    { grep -vxFf $(METAL_ECO)/route/held.txt $(METAL_ECO)/route/free.txt || true; } > $(METAL_ECO)/route/free_kept.txt; \
+	    mv $(METAL_ECO)/route/free_kept.txt $(METAL_ECO)/route/free.txt; \
 	    violations=$$((own + spliced)); \
 	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets; $$own violations by the router and $$spliced more between nets in the spliced layout"; \
 	    if [ $$best -lt 0 ] || [ $$violations -le $$best ]; then \
 	      best=$$violations; cp $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/best.def; cp $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/best_nets.txt; \
+	      cp $(METAL_ECO)/route/spliced.def $(METAL_ECO)/route/best_spliced.def; cp $(METAL_ECO)/route/check_$$pass.rpt $(METAL_ECO)/route/best_check.rpt; \
 	    fi; \
 	    if [ $$violations -eq 0 ]; then break; fi; \
 	  done && \
 	  echo "metal-eco: the route kept has $$best violations" && \
+	  if grep -q "^violation type: " $(METAL_ECO)/route/best_check.rpt; then \
+	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/best_spliced.def) DRC_REPORT=$(abspath $(METAL_ECO)/route/best_check.rpt) \
+	      ROUTE_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) SEGMENTS_OUT=$(abspath $(METAL_ECO)/route/corners.txt) \
+	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/corners.tcl > $(METAL_ECO)/route/corners.log 2>&1 || exit 1; \
+	    python3 flow/metal_eco/extend.py $(METAL_ECO)/route/best.def $(METAL_ECO)/route/corners.txt $(METAL_ECO)/route/extended.def || exit 1; \
+	    python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/extended.def $(METAL_ECO)/route/best_nets.txt \
+	      $(METAL_ECO)/route/extended_spliced.def || exit 1; \
+	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/extended_spliced.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) \
+	      DRC_OUT=$(abspath $(METAL_ECO)/route/check_extended.rpt) \
+	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/check.tcl > $(METAL_ECO)/route/check_extended.log 2>&1 || exit 1; \
+	    before=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/best_check.rpt $(METAL_ECO)/route/best_nets.txt \
+	      $(METAL_ECO)/route/free_count.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
+	    after=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/check_extended.rpt $(METAL_ECO)/route/best_nets.txt \
+	      $(METAL_ECO)/route/free_count.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
+	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "metal-eco: a violation report of the line ends was not read"; exit 1; fi; \
+	    echo "metal-eco: $$(grep -c . $(METAL_ECO)/route/corners.txt) line ends extended; $$before violations between nets in the spliced layout before and $$after after"; \
+	    if [ $$after -le $$before ]; then cp $(METAL_ECO)/route/extended.def $(METAL_ECO)/route/best.def; fi; \
+	  fi && \
 	  python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/best.def $(METAL_ECO)/route/best_nets.txt \
 	    $(METAL_ECO_RESULTS)/6_final.def && \
 	  $(FLOW_MAKE) FLOW_VARIANT=metal_eco do-gds && \
