@@ -27,7 +27,9 @@ ECO_TOP_LAYER = M7
 # parallel run, and the extended route is kept unless the rule check finds
 # more violations in it; the sign-off's routing check judges the result. A
 # freed net whose pin the router loses (DRT-0206) is held again from then on,
-# and the passes go on. Blocking the places of those violations instead left more
+# and the passes go on, as is one whose pin the wires miss though the router
+# passed them (reach.py); a pass with such an open counts 100 violations for
+# it and is kept only when every pass has one. Blocking the places of those violations instead left more
 # violations after each pass (40, 48, 50).
 ECO_ROUTE_ITERATIONS = 24
 ECO_ROUTE_PASSES = 6
@@ -36,7 +38,7 @@ ECO_ANNEALING_STEPS = 300000
 
 METAL_ECO_INPUTS = flow/metal_eco/metal_eco.mk flow/metal_eco/patch.sv flow/metal_eco/patch.sdc tools/tools.mk flow/metal_eco/points.txt \
 	flow/metal_eco/spare_lib.py flow/metal_eco/patch_cells.py flow/metal_eco/apply.tcl flow/metal_eco/hold.tcl \
-	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/delay_model.py flow/metal_eco/nets.tcl flow/metal_eco/corners.tcl flow/metal_eco/extend.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
+	flow/metal_eco/route.tcl flow/metal_eco/free_nets.py flow/metal_eco/delay_model.py flow/metal_eco/nets.tcl flow/metal_eco/corners.tcl flow/metal_eco/extend.py flow/metal_eco/reach.py flow/metal_eco/guides.py flow/metal_eco/splice.py flow/metal_eco/finish.tcl flow/metal_eco/timing.tcl flow/metal_eco/estimate.tcl flow/metal_eco/check.tcl flow/metal_eco/latency.tcl \
 	flow/eco/extract.tcl flow/spares/plan.txt
 
 # the new RTL, synthesized as the reference netlist of the metal-only layout
@@ -97,6 +99,12 @@ metal-eco: eco
 	          continue; \
 	        fi; \
 	        if [ $$best -lt 0 ]; then exit 1; fi; echo "metal-eco: route pass $$pass stopped (route_$$pass.log); the passes end"; break; }; \
+	    python3 flow/metal_eco/reach.py $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/nets.txt $(METAL_ECO_LEFS) \
+	      > $(METAL_ECO)/route/reach_$$pass.txt || exit 1; \
+	    opens=$$(sed -n 's/^reach: \([0-9]*\) of .*/\1/p' $(METAL_ECO)/route/reach_$$pass.txt); \
+	    for net in $$(sed -n 's/^\([^ ]*\) [^ ]*\/[^ ]*$$/\1/p' $(METAL_ECO)/route/reach_$$pass.txt); do \
+	      if grep -qxF "$$net" $(METAL_ECO)/route/free.txt; then echo "$$net" >> $(METAL_ECO)/route/held.txt; fi; \
+	    done; \
 	    python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/nets.txt \
 	      $(METAL_ECO)/route/spliced.def || exit 1; \
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/spliced.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/nets.txt) \
@@ -106,11 +114,11 @@ metal-eco: eco
 	      | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
 	    spliced=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/check_$$pass.rpt $(METAL_ECO)/route/nets.txt \
 	      $(METAL_ECO)/route/free.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
-	    if [ -z "$$own" ] || [ -z "$$spliced" ]; then echo "metal-eco: a violation report of pass $$pass was not read"; exit 1; fi; \
+	    if [ -z "$$own" ] || [ -z "$$spliced" ] || [ -z "$$opens" ]; then echo "metal-eco: a violation report of pass $$pass was not read"; exit 1; fi; \
 	    { grep -vxFf $(METAL_ECO)/route/held.txt $(METAL_ECO)/route/free.txt || true; } > $(METAL_ECO)/route/free_kept.txt; \
 	    mv $(METAL_ECO)/route/free_kept.txt $(METAL_ECO)/route/free.txt; \
-	    violations=$$((own + spliced)); \
-	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets; $$own violations by the router and $$spliced more between nets in the spliced layout"; \
+	    violations=$$((own + spliced + 100 * opens)); \
+	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets; $$own violations by the router and $$spliced more between nets in the spliced layout; $$opens pins not reached"; \
 	    if [ $$best -lt 0 ] || [ $$violations -le $$best ]; then \
 	      best=$$violations; cp $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/best.def; cp $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/best_nets.txt; \
 	      cp $(METAL_ECO)/route/spliced.def $(METAL_ECO)/route/best_spliced.def; cp $(METAL_ECO)/route/check_$$pass.rpt $(METAL_ECO)/route/best_check.rpt; \
