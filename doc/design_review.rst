@@ -169,11 +169,11 @@ Each row is a case worked through the specification that failed, with the change
      - sign-off slack, clocks and port-skew checks
    * - The ENTRIES_PEAK patch, mapped onto spares spread over nine islands, ran twelve x1 gates from ``entries_busy`` over about 790 um of wire into the peak register: -1,158.6 ps of setup at SS and 118 slew violators on its extraction (spare-cell review).
      - high
-     - The count is registered beside the register port before it is compared (RTL), the patch is mapped for delay against its own constraints, and the register port's spares are two large islands at the read data. After a second miss (-640.5 ps) the address decode and the write strobe are registered beside their sources (RTL, proved unchanged at the ports), the mapping is timed at 400 ps, and the spares are assigned over all islands by wire length weighted by path depth and by the clock skew between spare flops, with annealing (specification Metal-only changes).
+     - The count is registered beside the register port before it is compared (RTL), the patch is mapped for delay against its own constraints, and the register port's spares are two large islands at the read data. After a second miss (-640.5 ps) the address decode and the write strobe are registered beside their sources (RTL, proved unchanged at the ports), the mapping is timed at 400 ps, and the spares are assigned over all islands by wire length weighted by path depth and by the clock skew between spare flops, with annealing. After a third miss (-55.5 ps) the assignment anneals a model of the patch's timing, built from the spares' Liberty arcs and the base extraction's arrivals, required times and clock arrivals (specification Metal-only changes).
      - ``make metal-eco`` timing report on the extraction, sign-off slack and electrical of release 1.2
    * - Long patch nets driven by x1 spares exceed the kit's 320 ps slew limit, and the flow had no timing step after the metal-only change (spare-cell review).
      - high
-     - ``make metal-eco`` times the patched layout at SS and FF on its extraction, and the assignment keeps the patch's nets short. The slew misses that remained were on the rerouted tie nets of the large islands; see the next row.
+     - ``make metal-eco`` times the patched layout at SS and FF on its extraction, and the timed assignment counts each patch net's slew above 240 ps. The slew misses that remained before it were on the rerouted tie nets of the large islands; see the next row.
      - ``make metal-eco`` timing report, sign-off electrical of release 1.2
    * - A large island has one tie cell for its 181 inputs. Once the patch takes some of its spares, the tie net is routed again, and the router's chain gave the remaining inputs up to 381 ps of slew at SS (analysis of the metal-only layout of run 65 and its successor).
      - high
@@ -181,8 +181,12 @@ Each row is a case worked through the specification that failed, with the change
      - ``make metal-eco`` apply log and timing report, sign-off electrical of release 1.2
    * - The detailed router checks its new wires against the held nets' shapes but not for corner spacing, so the metal-only layout of run 65 had 59 corner-spacing violations (sign-off routing and drc).
      - high
-     - After each routing pass the stage checks the spliced layout around the change and frees the small held nets that violations between a new and a held wire name for the next pass (specification Metal-only changes). Violations against SRAM read-data nets, clock leaves and large nets, which are not freed, remain.
+     - After each routing pass the stage checks the spliced layout around the change and frees the small held nets that violations between a new and a held wire name for the next pass. Where a new wire's end still meets a held wire's corner in the kept pass, the end is extended into a parallel run, checked against the nearby shapes (specification Metal-only changes).
      - ``make metal-eco`` route log, sign-off routing and drc of release 1.2
+   * - A freed held net can come out of a routing pass short of one of its pins: once the router stopped on it (DRT-0206), and once it passed a route that ended 1.2 um short of a flop's scan input, which only the sign-off's LVS found (analysis of the metal-only layouts of release 1.2).
+     - high
+     - A net whose pin the router loses is held again and the passes go on. After each pass ``flow/metal_eco/reach.py`` checks every routed net's cell pins against its wires and vias; a freed net with a pin not reached is held again, and such a pass is kept only if every pass has an open.
+     - ``make metal-eco`` route log, sign-off lvs and parasitics of release 1.2
    * - Held at M5 and below, the patch could not be routed, and two of the read data's old D nets already had wires on M6 and M7, so the frozen layers could never have held (spare-cell review).
      - high
      - The changed nets may use M1 to M7; only M8, M9, V7 and V8 are frozen, with the reason in the specification. Held nets that a routing pass frees are counted by the frozen check's ``nets_rerouted``.

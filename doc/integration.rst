@@ -1,7 +1,7 @@
 Leduc-ULU integration notes
 ===========================
 
-One ``leduc_ulu`` instance serves each DDR5 channel of the controller. The block is delivered as a routed hard macro from the timing ECO's layout (``make eco``), with the views that ``make views`` writes to ``build/flow/views``: GDS, LEF, Liberty for the SS, TT and FF corners, the final netlist, SPEF, the SDC of each mode and the pin order. Port names, protocols and registers are in the Leduc-ULU interface document. Unless a figure names another source, it is read from the ECO layout (``build/flow/eco/leduc_ulu.def``) or from the floorplan scripts that made it.
+One ``leduc_ulu`` instance serves each DDR5 channel of the controller. The block is delivered as a routed hard macro from the metal-only layout of release 1.2 (``make metal-eco``, built on the timing ECO's base layout of ``make eco``), with the views that ``make views`` writes to ``build/flow/views``: GDS, LEF, Liberty for the SS, TT and FF corners, the final netlist, SPEF, the SDC of each mode and the pin order. Port names, protocols and registers are in the Leduc-ULU interface document. Unless a figure names another source, it is read from the base layout (``build/flow/eco/leduc_ulu.def``), which the metal-only change keeps below its wires, or from the floorplan scripts that made it.
 
 Outline and keep-out
 --------------------
@@ -161,7 +161,7 @@ Reset             Minimum low time          Alone, it does this
 Scan
 ----
 
-The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are stitched again by clock leaf after the clock tree is built and are listed flop by flop in ``build/flow/db/scan_chains.txt``. The spare flops are on the chains like every other flop, and the metal-only change keeps the chains; after it, the scan patterns must be generated again, because nine spare flops and the read data's D logic capture new functions.
+The block has 16 scan chains of SDFH flops, which have only an inverting output, so every flop inverts. A chain of odd length returns its pattern inverted. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The tester may take 2 ns of the period on each side of the block (``constraints/scan_shift.sdc``). The chains are stitched again by clock leaf after the clock tree is built and are listed flop by flop in ``build/flow/db/scan_chains.txt``. The spare flops are on the chains like every other flop, and the metal-only change keeps the chains; after it, the scan patterns must be generated again, because 19 spare flops and the read data's D logic capture new functions.
 
 =========================================  ==========  ==================================
 Ports                                      Clock       Flops

@@ -22,7 +22,9 @@ ECO_TOP_LAYER = M7
 # those between a new and a held wire that the rule check of the spliced
 # layout found (the router does not check corner spacing against the held
 # shapes); hold.tcl frees signal nets of up to eight pins. The pass with the
-# fewest of both is kept, the later one of equals. Where a new wire's end
+# fewest is kept, the later one of equals, where one of the router's own
+# counts ten of the others, since the line-end step below closes most corner
+# markers between nets and nothing closes a short. Where a new wire's end
 # still meets a held wire's corner, corners.tcl extends the end into a
 # parallel run, and the extended route is kept unless the rule check finds
 # more violations in it; the sign-off's routing check judges the result. A
@@ -117,7 +119,7 @@ metal-eco: eco
 	    if [ -z "$$own" ] || [ -z "$$spliced" ] || [ -z "$$opens" ]; then echo "metal-eco: a violation report of pass $$pass was not read"; exit 1; fi; \
 	    { grep -vxFf $(METAL_ECO)/route/held.txt $(METAL_ECO)/route/free.txt || true; } > $(METAL_ECO)/route/free_kept.txt; \
 	    mv $(METAL_ECO)/route/free_kept.txt $(METAL_ECO)/route/free.txt; \
-	    violations=$$((own + spliced + 100 * opens)); \
+	    violations=$$((10 * own + spliced + 100 * opens)); \
 	    echo "metal-eco: route pass $$pass: $$(grep -c . $(METAL_ECO)/route/nets.txt) nets; $$own violations by the router and $$spliced more between nets in the spliced layout; $$opens pins not reached"; \
 	    if [ $$best -lt 0 ] || [ $$violations -le $$best ]; then \
 	      best=$$violations; cp $(METAL_ECO)/route/routed.def $(METAL_ECO)/route/best.def; cp $(METAL_ECO)/route/nets.txt $(METAL_ECO)/route/best_nets.txt; \
@@ -125,7 +127,7 @@ metal-eco: eco
 	    fi; \
 	    if [ $$violations -eq 0 ]; then break; fi; \
 	  done && \
-	  echo "metal-eco: the route kept has $$best violations" && \
+	  echo "metal-eco: the route kept counts $$best" && \
 	  if grep -q "^violation type: " $(METAL_ECO)/route/best_check.rpt; then \
 	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/best_spliced.def) DRC_REPORT=$(abspath $(METAL_ECO)/route/best_check.rpt) \
 	      ROUTE_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) SEGMENTS_OUT=$(abspath $(METAL_ECO)/route/corners.txt) \
