@@ -138,6 +138,8 @@ ENTRIES_PEAK's registered decode and write strobe
 
 To shorten the metal-only patch's paths, ``ulu_regs_core`` registers ENTRIES_PEAK's address decode in two halves, each beside the address bits it compares, and joins them after the registers, and registers the write strobe from the DECODE state, since a write executes in the one cycle after it. ``make proof-peak-decode`` proves the module of commit 53f0e1c (one decode register, strobe from EXECUTE) and the working tree's equal at all twelve outputs in every cycle from a common all-zero start: a miter of the two in SymbiYosys, ``abc pdr``, with the clock gates modelled as latches on both sides (``tests/peak_decode``). It passed in 62 s at commit fd3740c. ``make proof-peak-decode-selftest`` puts ENTRIES_BUSY's address into the low half and passes only when an assertion fails; it failed at step 15. The twelve testbench runs pass on the new RTL.
 
+The metal-only stage checks each routing pass's nets against their cell pins (``flow/metal_eco/reach.py``): a pin counts as reached when a wire, patch or via of its net on one of the pin's layers touches one of its shapes. On the kept route of commit f7850a9's stage it listed exactly the open that the sign-off's LVS found (the scan input of ``u_regs.u_core.select[16]``), and on the routes of runs 69 and 71 it listed none. A net, cell, macro or wire statement that it cannot read stops the stage. It does not model pin shapes of rotated cells, which the layout does not use.
+
 Surviving mutants
 -----------------
 

@@ -2,8 +2,7 @@ Spare cells and the metal-only ENTRIES_PEAK change
 ==================================================
 
 Release 1.2 adds spare cells to the base layers of release 1.1's RTL and then
-adds the ENTRIES_PEAK register in metal alone on that layout. The base layout
-is signed off; the metal-only layout is not.
+adds the ENTRIES_PEAK register in metal alone on that layout.
 
 Base layout with spares
 -----------------------
@@ -162,6 +161,69 @@ the next passes worse (40, 48 and 50 violations). Freeing only signal nets of
 up to eight pins on standard cells took step 3b from 40 to 22 violations in six
 passes; what is left is between new wires and nets that are not freed: SRAM
 read-data nets, clock leaves and large nets.
+
+Attempt 4: a timed assignment
+-----------------------------
+
+The fourth attempt keeps the base and the patch and changes how the spares
+are chosen. The cost is now a model of the patch's timing at SS instead of
+wire weighted by path depth: each spare arc is a plane fitted to its Liberty
+tables (``flow/metal_eco/delay_model.py``, largest error 34.8 ps at the
+tables' corners), each wire its pins' half perimeter with the kit's RC and
+an Elmore delay, and the base extraction gives the arrival and slew of every
+net that can feed an input, the read data's arrival and required time, and
+each spare flop's clock arrival (``flow/metal_eco/latency.tcl``). An input
+is taken from the copy of its value that arrives first, not the nearest: in
+3d the write flag came from a buffer four cells down its tree, which then
+drove 23.9 fF at 381 ps of slew.
+
+The model was first checked against the routed layout of 3d by replaying
+its assignment: over the 112 patch cells its arrivals were 4 ps early at
+the median, with eight in ten within 58 ps; a fit to the mean of rise and
+fall ran 28 ps early, and one to the worst arc of each cell 150 ps late on
+the eleven-cell compare. Annealed from the start on timing alone, the
+assignment settled at -126 ps (modelled) even with the worst endpoint
+counted ten times, while the replayed 3d assignment, annealed on, reached
++29 ps. The wire alone is therefore annealed first (300 um to 0.1 um), and
+then the timing cost from 100 ps down (+36.8 ps modelled; from 20 ps it
+stopped at -17.5 ps, and without the wire phase at +14.0 ps).
+
+The kept route of the first such layout still had four shorts and three
+spacing violations of the router's own: the second pass had stopped
+because the router lost a pin of a freed net (``_039089_``, DRT-0206). Such
+a net is now held again and the passes go on (pass 3: 24 violations, pass
+6: 23). The corner markers that remain between a new and a held wire are
+then closed by extending the new wire's end into a parallel run
+(``flow/metal_eco/corners.tcl``, ``extend.py``): 19 ends, which left one
+corner marker on M5 (``_004402_`` against ``_021972_``) and the router's
+three M2 spacing markers at the write flag's island, none of which the
+sign-off's routing check counts.
+
+===============================================  ===========  ==============  =================
+Layout (``make metal-eco``)                      Setup (ps)   Slew violators  Violations kept
+===============================================  ===========  ==============  =================
+3d, commit 3c89e60 (run 69)                      -55.5        26              28
+4a, timed assignment, commit d36cdb6 (run 70)    +4.3         0               53 (pass 1)
+4c, line ends and held nets, a0552fd (run 72)    +4.3         0               4 (pass 6, then 1)
+===============================================  ===========  ==============  =================
+
+Setup and slew are the stage's own timing on the extraction at SS; hold at
+FF was +3.3 and +3.4 ps. A partial sign-off of 4a's assignment with the line
+ends extended (run 71: routing, drc, slack and electrical, under its own
+output folder) passed slack at +1.0 ps, electrical and the deck's sample,
+and failed routing on the four shorts alone. The whole sign-off of 4c's
+layout in the working tree (run 73) passed 25 checks, slack at +0.8 ps
+(SS) and +3.4 ps of hold (FF), electrical, DRC, frozen, rtl, power (85.7 mW)
+and the goals. It failed routing, LVS and parasitics on one open, the scan
+net ``_000082_`` that pass 6 had routed 1.2 um short of a flop's scan input
+although the router's own check passed it, and routing also on the M5
+corner marker; its equiv check compared against a stale resynthesized
+netlist of the first ENTRIES_PEAK RTL. The pin check of each pass
+(``flow/metal_eco/reach.py``) and the weighting of the router's own
+violations in the choice of the kept pass followed. The patch takes 112 spares in
+seven islands (19 flops, 30 INV, 23 NAND2, 17 NOR2, 21 OAI21, one AOI21 and
+one AOI22) and four spare buffers for the split tie nets; 154 nets change
+and 34 more are freed and routed again.
 
 Sign-off of the metal-only layout
 ---------------------------------

@@ -74,6 +74,10 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 67   3b: strobe, annealing, tie split   routing     -105.1    --        +3.3         --        22   12,964           79,421   16
 68   3c: late read data counted         routing     -1.5      --        +3.3         --        19   12,964           79,421   16
 69   3d: clock skew counted (3c89e60)   routing     -55.5     --        +3.2         --        28   12,964           79,421   16
+70   4a: timed assignment (d36cdb6)     routing     +4.3      --        +3.3         --        53   12,964           79,421   16
+71   4a, line ends, partial sign-off    sign-off    +1.0      --        +3.3         --        4    12,964           79,421   16
+72   4c: held nets, line ends (a0552fd) routing     +4.3      --        +3.4         --        4    12,964           79,421   16
+73   4c whole, working tree (f7850a9)   sign-off    +0.8      0         +3.4         --        2    12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -112,4 +116,12 @@ corner-spacing count is in the record. Runs 66 to 69 are the third
 metal-only attempt's steps, timed by ``make metal-eco`` itself on the
 extraction at SS (hold at FF); their DRC count is what the stage's kept pass
 leaves, the router's and its own rule check's, except run 66's, which is the
-sign-off's routing check run alone (``--only routing,drc``).
+sign-off's routing check run alone (``--only routing,drc``). Runs 70 to 73
+are the fourth attempt's (a timed assignment): 70 and 72 are the stage's own
+timing and kept violations, 71 a sign-off of 70's assignment with the line
+ends extended and only its routing, drc, slack and electrical checks, and 73
+the whole sign-off of 72's layout in the working tree, whose DRC column is
+the sign-off routing check's count (an open and a corner spacing on M5);
+its equivalence check failed on a stale resynthesized netlist of the first
+ENTRIES_PEAK RTL, before its decode was registered in halves, which
+``make signoff`` would have rebuilt.
