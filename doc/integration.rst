@@ -198,7 +198,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+1.8 ps at SS on the base layout in sign-off run 63, on ``mc_wr_ready`` into a write-data clock gate's enable; the release 1.2 layout misses it by 640.5 ps on the metal-only patch, see the README), and with it the ``minimum_period`` in the SS Liberty view: 1,354.1 ps for ``clk_core`` and 904.4 ps for ``clk_reg`` in the views of the release 1.2 layout (``make views``), where the ``clk_core`` figure is set by the patch,
+* the block's own setup margin at 1.4 GHz (+1.8 ps at SS on the base layout in sign-off runs 63 and 74, and +1.5 ps on the release 1.2 layout in run 75, both on ``mc_wr_ready`` into a write-data clock gate's enable), and with it the ``minimum_period`` in the SS Liberty view: 709.9 ps for ``clk_core`` and 897.2 ps for ``clk_reg`` in the views of the release 1.2 layout built for run 75 (``make views``),
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check

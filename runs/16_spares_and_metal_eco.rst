@@ -230,27 +230,50 @@ Sign-off of the metal-only layout
 
 Run 64 judged the route of attempt 2 spliced by hand from the stage's fourth
 pass, under a scratch copy of ``signoff/leduc_ulu.toml`` that named those
-files. ``make metal-eco`` at commit 2c12260 then built the same DEF, byte for
-byte, and run 65 is ``signoff run signoff/leduc_ulu.toml --record`` on it,
-with the same figures. It passes frozen (base layers, pins, pin order,
-outline, and M8, M9, V7 and V8 unchanged), equiv against the resynthesized
-RTL, rtl, LVS, the bench, gate-level runs, mutants, coverage, crossings,
-clocks, IR and the goals. It fails the setup at SS, TT and FF (worst -640.5
-ps at SS, 9 endpoints), slew on 51 pins at SS (worst 355.3 ps), 59
-corner-spacing violations on M2 to M4 against held wires, which the detailed
-router did not check against special shapes, and the deck's corner spacing
-on its sample (10 of M2.S.6, 24 of M3.S.6). These are the pending rows.
+files, and run 65 (``make metal-eco`` at commit 2c12260, the same DEF) had
+the same figures: frozen, equiv, rtl, LVS and the functional checks passed,
+and setup (-640.5 ps), slew (51 pins) and corner spacing (59 in routing, 34 in
+the deck's sample) failed.
+
+Runs 74 and 75 are ``make signoff`` on a clone of commit 03bb57b with an
+empty build folder. Before its sign-off runs began, the clone was moved to
+commit 4427195, which adds the pending row for routing and documents and
+changes no stage input. The base layout ended SIGNOFF PASS with the figures
+of run 63. The metal-only layout ended SIGNOFF OPEN: 28 checks passed, and
+routing is open on two corner spacings, which the pending row lists. The
+floorplan, rule, pin and flow checks and ``make checks`` passed after them.
+
+::
+
+  OPEN  routing      5 of 7 items passed, 1598 s
+        fail rules/Corner_Spacing/M3: 1 ... metal_eco041 and net1476 at 175.239 151.106 um
+        fail rules/Corner_Spacing/M5: 1 ... _004402_ and _021972_ at 176.580 166.702 um
+  PASS  drc          3 of 3 items passed, 1913 s
+  SIGNOFF OPEN leduc_ulu (not signed off): 28 passed; open: routing
+
+The M5 marker lies between a freed net and an SRAM read-data net, which the
+stage may not free; a 44 nm run would end 20 nm from another net's line end.
+The M3 marker is a new corner made by the extension of ``metal_eco041``'s
+end; the step kept the extended route because it left 2 markers of 23.
 
 =====================================  ======================  ===============================
-Figure                                 Base (63)               Metal-only (65)
+Figure                                 Base (74, as 63)        Metal-only (75)
 =====================================  ======================  ===============================
-Setup at SS (ps)                       +1.8                    -640.5 (patch)
-Hold, worst (ps)                       +3.1 (FF)               +3.3 (FF)
-Port-register skew at SS (ps)          29.9                    the same clock tree, passes
+Setup at SS (ps)                       +1.8                    +1.5 (``mc_wr_ready``, base)
+Hold, worst (ps)                       +3.1 (FF)               +3.4 (FF)
+Port-register skew at SS (ps)          29.9                    30.1, the same clock tree
+Worst slew at SS (ps)                  288.2                   311.2 (an unused spare's input)
 Power (mW)                             85.6                    85.7
-Spares used                            --                      17 flops, 30 INV, 21 NAND2,
-                                                               11 NOR2, 20 OAI21, 4 AOI21,
-                                                               2 AOI22 in four islands
-Nets changed and routed                --                      140 changed, 6 more freed
+Spares used                            --                      19 flops, 30 INV, 23 NAND2,
+                                                               17 NOR2, 21 OAI21, 1 AOI21,
+                                                               1 AOI22 in seven islands, and
+                                                               4 BUFx2 for the tie nets
+Nets changed and routed                --                      154 changed, 32 more freed;
+                                                               169 rerouted by the frozen check
 Masks changed                          --                      M1 to M7, V1 to V6
 =====================================  ======================  ===============================
+
+Setup moved from +1.8 to +1.5 ps on the base path, whose net the patch did
+not touch, hold from +3.1 to +3.4 ps at FF and the port skew from 29.9 to
+30.1 ps. The hand-off views were rebuilt from the metal-only layout by the
+same ``make signoff``; their pin check passed.

@@ -78,6 +78,8 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 71   4a, line ends, partial sign-off    sign-off    +1.0      --        +3.3         --        4    12,964           79,421   16
 72   4c: held nets, line ends (a0552fd) routing     +4.3      --        +3.4         --        4    12,964           79,421   16
 73   4c whole, working tree (f7850a9)   sign-off    +0.8      0         +3.4         --        2    12,964           79,421   16
+74   clean clone, base (03bb57b)        sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
+75   clean clone, metal-only (03bb57b)  sign-off    +1.5      0         +3.4         --        2    12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -124,4 +126,8 @@ the whole sign-off of 72's layout in the working tree, whose DRC column is
 the sign-off routing check's count (an open and a corner spacing on M5);
 its equivalence check failed on a stale resynthesized netlist of the first
 ENTRIES_PEAK RTL, before its decode was registered in halves, which
-``make signoff`` would have rebuilt.
+``make signoff`` would have rebuilt. Runs 74 and 75 are ``make signoff`` on
+a clone of commit 03bb57b with an empty build folder, moved to commit 4427195
+(the pending list and documents) before its sign-off runs: the base layout
+passed, and the metal-only layout ended open on two corner spacings, run 75's
+DRC column being the sign-off routing check's count.
