@@ -131,7 +131,7 @@ Ports                                           Clock     Input, max (ps)   Outp
 every port in scan shift                        its own   2000              2000
 ==============================================  ========  ================  ================
 
-The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically.
+The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.2 layout (sign-off run 75) the views of ``make views`` are within 5.16 ps of flat timing on the same 18 arcs, each difference on the safe side (run record Spare cells and the metal-only ENTRIES_PEAK change).
 
 An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
 

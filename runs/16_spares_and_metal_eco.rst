@@ -276,4 +276,14 @@ Masks changed                          --                      M1 to M7, V1 to V
 Setup moved from +1.8 to +1.5 ps on the base path, whose net the patch did
 not touch, hold from +3.1 to +3.4 ps at FF and the port skew from 29.9 to
 30.1 ps. The hand-off views were rebuilt from the metal-only layout by the
-same ``make signoff``; their pin check passed.
+same ``make signoff``; their pin check passed. ``make view-arcs`` in the same
+clone against run 75's sign-off folder compared 18 port arcs: the views are
+within 5.16 ps of flat timing, every difference on the safe side (the view's
+setup and hold requirements larger, its clock-to-output later):
+
+::
+
+  SS  fab_req_sop    setup / hold                   -239.92 / 362.37  -236.63 / 358.52  -3.29 / +3.85
+  SS  mc_wr_ready    setup / hold                   -113.09 / 345.06  -109.51 / 340.80  -3.58 / +4.26
+  SS  mc_wr_data[5]  clock to output, late / early  714.05 / 620.56   708.89 / 616.88   +5.16 / +3.68
+  largest difference 5.16 ps over 18 ports and corners
