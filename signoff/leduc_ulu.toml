@@ -13,7 +13,7 @@ gds = "build/flow/metal_eco/leduc_ulu.gds"
 start = "build/flow/eco/leduc_ulu.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a change in metal alone on the base layers: the changed nets, and the few held nets that a routing pass's violations free, are routed on M1 to M7 and V1 to V6, and the supply grid on M8 and M9 with its vias stays"
+reason = "a change in metal alone on the base layers: the changed nets, and the few held nets that a routing pass's violations free, are routed on M1 to M7 and V1 to V6, a held net's line end may be lengthened there to clear a corner, and the supply grid on M8 and M9 with its vias stays"
 
 # release 1.1's goals, which release 1.2 keeps
 [[goal]]

@@ -3,7 +3,9 @@
 # the two, so that the corner pair becomes a parallel run at minimum spacing.
 # Each new segment is written as "net layer x1 y1 x2 y2" (DEF units, centre
 # line of a default-width wire) for flow/metal_eco/extend.py to add to the
-# routed DEF. Held nets are never changed.
+# spliced DEF. Where the routed net's end cannot be extended, the held net's
+# end is tried: that adds metal to a held wire and changes none of its
+# connections.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -360,7 +362,10 @@ proc inside {point2 rect} {
   return [expr {2 * $xlo < $x && $x < 2 * $xhi && 2 * $ylo < $y && $y < 2 * $yhi}]
 }
 
-# The first overlap that clears every neighbour is taken. 18 nm gives a run
+# The rule check reports corner spacing where two convex corners lie closer
+# than the rule in both directions at once, whatever their diagonal distance
+# (on M3, 18 nm across and 18 nm along against 20 nm), and so is the rule
+# modelled here. The first overlap that clears every neighbour is taken. 18 nm gives a run
 # of one wire width, the smaller ones fit a short gap ahead, the larger ones
 # reach past a corner just beyond. The last ones, down to 4 nm, are for a
 # wire end that has another net's line end on its own track 35 to 40 nm away
@@ -371,15 +376,14 @@ set overlaps [lmap length {18 14 10 24 30 36 8 6 4} { expr {round($length * $dbu
 # on adjacent tracks of M4 to M7 (rules M4.S.5 to M7.S.5), so a shorter
 # overlap there only trades one violation for another.
 set minimum_run [dict map {name length} {M4 44 M5 44 M6 44 M7 44} { expr {round($length * $dbu / 1000.0)} }]
-set added {}
-set segments {}
-set left {}
-foreach marker $markers {
-  set net [dict get $marker net]
-  set layer_name [dict get $marker layer]
+# Looks for a line end of net on the marker's corner that can be extended
+# into a parallel run with the other net; returns the chosen extension, or an
+# empty list and the reason why none serves.
+proc extension {net layer_name box} {
+  global shapes added rules overlaps minimum_run
   set rule [dict get $rules $layer_name]
   set vertical [dict get $rule vertical]
-  lassign [dict get $marker box] mx1 my1 mx2 my2
+  lassign $box mx1 my1 mx2 my2
   set own {}
   set others {}
   set others_by_owner {}
@@ -427,7 +431,7 @@ foreach marker $markers {
     }
   }
   if {![llength $found]} {
-    utl::error FLW 941 "metal ECO corners: no corner of net $net on $layer_name meets the marker [dict get $marker box] against [dict get $marker held]"
+    return [list {} "no corner of $net meets the marker"]
   }
 
   set width [dict get $rule width]
@@ -506,7 +510,7 @@ foreach marker $markers {
         } elseif {$end_of_line && $ahead >= 0 && $dv < [dict get $rule eol_within]
                   && $ahead * $ahead + $dv * $dv < [dict get $rule eol_space] ** 2} {
           set blocked "end of line to $owner"
-        } elseif {$end_of_line && $ahead > 0 && $dv > 0 && $ahead * $ahead + $dv * $dv < [dict get $rule corner] ** 2} {
+        } elseif {$end_of_line && $ahead > 0 && $dv > 0 && $ahead < [dict get $rule corner] && $dv < [dict get $rule corner]} {
           set blocked "corner to $owner"
         }
         if {$blocked ne ""} {
@@ -525,9 +529,44 @@ foreach marker $markers {
       break
     }
   }
+  return [list $chosen $reason]
+}
+
+# Each marker's routed net is extended where it can be. Where it cannot, the
+# other net's line end is tried, if that is a signal or clock net: extending
+# a held wire adds metal to a net whose connections stay as they were.
+set added {}
+set segments {}
+set left {}
+set held_extended {}
+foreach marker $markers {
+  set layer_name [dict get $marker layer]
+  set vertical [dict get [dict get $rules $layer_name] vertical]
+  set net [dict get $marker net]
+  set held [dict get $marker held]
+  lassign [extension $net $layer_name [dict get $marker box]] chosen reason
+  set against $held
   if {![llength $chosen]} {
-    lappend left [list $net [dict get $marker held] $layer_name [dict get $marker box] $reason]
-    puts "metal ECO corners: left $net against [dict get $marker held] on $layer_name at [dict get $marker box]: $reason"
+    set other [$block findNet $held]
+    if {$other eq "NULL"} {
+      set other [$block findNet [string map {[ \\[ ] \\]} $held]]
+    }
+    if {$other ne "NULL" && ![$other isSpecial] && [$other getSigType] in {SIGNAL CLOCK}} {
+      lassign [extension $held $layer_name [dict get $marker box]] chosen held_reason
+      if {[llength $chosen]} {
+        set against $net
+        set net $held
+        lappend held_extended $held
+      } else {
+        append reason "; the held net's end: $held_reason"
+      }
+    } else {
+      append reason "; the held net is not a signal or clock net"
+    }
+  }
+  if {![llength $chosen]} {
+    lappend left [list $net $held $layer_name [dict get $marker box] $reason]
+    puts "metal ECO corners: left $net against $held on $layer_name at [dict get $marker box]: $reason"
     continue
   }
   lassign $chosen centre from to elo ehi vlo vhi overlap
@@ -538,7 +577,7 @@ foreach marker $markers {
     lappend segments [list $net $layer_name $from $centre $to $centre]
     lappend added [list $net $layer_name $elo $vlo $ehi $vhi]
   }
-  puts "metal ECO corners: $net on $layer_name extended [expr {$ehi - $elo}] past its end to overlap [dict get $marker held] by $overlap"
+  puts "metal ECO corners: $net on $layer_name extended [expr {$ehi - $elo}] past its end to overlap $against by $overlap"
 }
 
 set channel [open $::env(SEGMENTS_OUT) w]
@@ -547,4 +586,8 @@ foreach segment $segments {
 }
 close $channel
 puts "metal ECO corners: [llength $violations] violations, [llength $markers] corner markers between a routed and a held net,\
-  [llength $segments] extended, [llength $left] left; $other_corners other corner markers and $other_types of other types ignored"
+  [llength $segments] extended ([llength $held_extended] of them at the held net's end), [llength $left] left;\
+  $other_corners other corner markers and $other_types of other types ignored"
+if {[llength $held_extended]} {
+  puts "metal ECO corners: held nets extended: [join $held_extended { }]"
+}

@@ -25,9 +25,9 @@ ECO_TOP_LAYER = M7
 # fewest is kept, the later one of equals, where one of the router's own
 # counts ten of the others, since the line-end step below closes most corner
 # markers between nets and nothing closes a short. Where a new wire's end
-# still meets a held wire's corner, corners.tcl extends the end into a
-# parallel run, and the extended route is kept unless the rule check finds
-# more violations in it; the sign-off's routing check judges the result. A
+# still meets a held wire's corner, corners.tcl extends one of the two ends
+# into a parallel run (ECO_CORNER_ROUNDS below); the sign-off's routing check
+# judges the result. A
 # freed net whose pin the router loses (DRT-0206) is held again from then on,
 # and the passes go on, as is one whose pin the wires miss though the router
 # passed them (reach.py); a pass with such an open counts 100 violations for
@@ -35,6 +35,12 @@ ECO_TOP_LAYER = M7
 # violations after each pass (40, 48, 50).
 ECO_ROUTE_ITERATIONS = 24
 ECO_ROUTE_PASSES = 6
+# Line-end rounds on the kept pass's spliced layout: each round extends the
+# line ends at the corner markers that the round before left, the held net's
+# end where the routed net's is blocked, and is kept only if the rule check
+# then finds fewer violations in its box; the first round that finds none to
+# extend, or gains nothing, ends them.
+ECO_CORNER_ROUNDS = 3
 # steps of the spare assignment's timed annealing
 ECO_ANNEALING_STEPS = 300000
 
@@ -128,27 +134,29 @@ metal-eco: eco
 	    if [ $$violations -eq 0 ]; then break; fi; \
 	  done && \
 	  echo "metal-eco: the route kept counts $$best" && \
-	  if grep -q "^violation type: " $(METAL_ECO)/route/best_check.rpt; then \
-	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/best_spliced.def) DRC_REPORT=$(abspath $(METAL_ECO)/route/best_check.rpt) \
-	      ROUTE_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) SEGMENTS_OUT=$(abspath $(METAL_ECO)/route/corners.txt) \
-	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/corners.tcl > $(METAL_ECO)/route/corners.log 2>&1 || exit 1; \
-	    python3 flow/metal_eco/extend.py $(METAL_ECO)/route/best.def $(METAL_ECO)/route/corners.txt $(METAL_ECO)/route/extended.def || exit 1; \
-	    python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/extended.def $(METAL_ECO)/route/best_nets.txt \
-	      $(METAL_ECO)/route/extended_spliced.def || exit 1; \
-	    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/extended_spliced.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) \
-	      DRC_OUT=$(abspath $(METAL_ECO)/route/check_extended.rpt) \
-	      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/check.tcl > $(METAL_ECO)/route/check_extended.log 2>&1 || exit 1; \
-	    before=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/best_check.rpt $(METAL_ECO)/route/best_nets.txt \
-	      $(METAL_ECO)/route/free_count.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
-	    after=$$(python3 flow/metal_eco/free_nets.py --between $(METAL_ECO)/route/check_extended.rpt $(METAL_ECO)/route/best_nets.txt \
-	      $(METAL_ECO)/route/free_count.txt | sed -n 's/^free_nets: \([0-9]*\) violations.*/\1/p'); \
-	    if [ -z "$$before" ] || [ -z "$$after" ]; then echo "metal-eco: a violation report of the line ends was not read"; exit 1; fi; \
-	    echo "metal-eco: $$(grep -c . $(METAL_ECO)/route/corners.txt) line ends extended; $$before violations between nets in the spliced layout before and $$after after"; \
-	    if [ $$after -le $$before ]; then cp $(METAL_ECO)/route/extended.def $(METAL_ECO)/route/best.def; fi; \
-	  fi && \
-	  python3 flow/metal_eco/splice.py $(METAL_ECO)/patched.def $(METAL_ECO)/route/best.def $(METAL_ECO)/route/best_nets.txt \
-	    $(METAL_ECO_RESULTS)/6_final.def && \
-	  $(FLOW_MAKE) FLOW_VARIANT=metal_eco do-gds && \
+	  cp $(METAL_ECO)/route/best_spliced.def $(METAL_ECO)/route/final.def && \
+  cp $(METAL_ECO)/route/best_check.rpt $(METAL_ECO)/route/final_check.rpt && \
+  for round in $$(seq 1 $(ECO_CORNER_ROUNDS)); do \
+    grep -q "^violation type: " $(METAL_ECO)/route/final_check.rpt || break; \
+    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/final.def) DRC_REPORT=$(abspath $(METAL_ECO)/route/final_check.rpt) \
+      ROUTE_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) SEGMENTS_OUT=$(abspath $(METAL_ECO)/route/corners_$$round.txt) \
+      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/corners.tcl > $(METAL_ECO)/route/corners_$$round.log 2>&1 || exit 1; \
+    grep -h "^metal ECO corners: [0-9]* violations" $(METAL_ECO)/route/corners_$$round.log || exit 1; \
+    [ -s $(METAL_ECO)/route/corners_$$round.txt ] || break; \
+    python3 flow/metal_eco/extend.py $(METAL_ECO)/route/final.def $(METAL_ECO)/route/corners_$$round.txt \
+      $(METAL_ECO)/route/extended_$$round.def || exit 1; \
+    $(metal_eco_env) DEF_IN=$(abspath $(METAL_ECO)/route/extended_$$round.def) CHANGED_NETS=$(abspath $(METAL_ECO)/route/best_nets.txt) \
+      DRC_OUT=$(abspath $(METAL_ECO)/route/check_extended_$$round.rpt) \
+      $(OPENROAD) -no_init -exit -threads 8 flow/metal_eco/check.tcl > $(METAL_ECO)/route/check_extended_$$round.log 2>&1 || exit 1; \
+    before=$$(grep -c "^violation type: " $(METAL_ECO)/route/final_check.rpt); \
+    after=$$(grep -c "^violation type: " $(METAL_ECO)/route/check_extended_$$round.rpt); \
+    echo "metal-eco: line-end round $$round: $$(grep -c . $(METAL_ECO)/route/corners_$$round.txt) line ends extended; $$before violations in the checked box before and $$after after"; \
+    if [ $$after -ge $$before ]; then break; fi; \
+    mv $(METAL_ECO)/route/extended_$$round.def $(METAL_ECO)/route/final.def; \
+    cp $(METAL_ECO)/route/check_extended_$$round.rpt $(METAL_ECO)/route/final_check.rpt; \
+  done && \
+  cp $(METAL_ECO)/route/final.def $(METAL_ECO_RESULTS)/6_final.def && \
+  $(FLOW_MAKE) FLOW_VARIANT=metal_eco do-gds && \
 	  $(metal_eco_env) DEF_FILE=$(METAL_ECO_RESULTS)/6_final.def DB_OUT=$(abspath $(METAL_ECO)/$(TOP).odb) \
 	    NETLIST_OUT=$(abspath $(METAL_ECO)/$(TOP).v) $(router_session) flow/metal_eco/finish.tcl > $(METAL_ECO)/finish.log 2>&1 && \
 	  cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO)/$(TOP).gds && cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO)/$(TOP).def && \
