@@ -183,6 +183,10 @@ Each row is a case worked through the specification that failed, with the change
      - high
      - After each routing pass the stage checks the spliced layout around the change and frees the small held nets that violations between a new and a held wire name for the next pass. Where a new wire's end still meets a held wire's corner in the kept pass, the end is extended into a parallel run, checked against the nearby shapes (specification Metal-only changes).
      - ``make metal-eco`` route log, sign-off routing and drc of release 1.2
+   * - The line-end step judged two corners clear by their diagonal distance, but the rule check flags a pair that is closer than the rule both across and along the track: an extension on M3 made a new corner 18 nm by 18 nm from a held wire, against 20 nm. On M5, a new wire's end could not be extended into the deck's 44 nm run without meeting another net's line end (sign-off routing of the metal-only layout of run 75).
+     - high
+     - Corner spacing is modelled as the rule check counts it. Where the new wire's end is blocked, the held wire's end is extended instead, and up to three line-end rounds each take the markers that the one before left (specification Metal-only changes).
+     - ``make metal-eco`` route log, sign-off routing of release 1.2
    * - A freed held net can come out of a routing pass short of one of its pins: once the router stopped on it (DRT-0206), and once it passed a route that ended 1.2 um short of a flop's scan input, which only the sign-off's LVS found (analysis of the metal-only layouts of release 1.2).
      - high
      - A net whose pin the router loses is held again and the passes go on. After each pass ``flow/metal_eco/reach.py`` checks every routed net's cell pins against its wires and vias; a freed net with a pin not reached is held again, and such a pass is kept only if every pass has an open.

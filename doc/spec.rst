@@ -321,7 +321,7 @@ Spare assignment. Each patch cell may take a free spare of its master in any isl
 
 Tie nets. An island's tie net loses the inputs that the patch takes, so it is routed again, and the router strings the remaining inputs in a chain: a large island's 167 inputs saw 381 ps of slew at SS, against 115 ps on the base layout's tree. A rerouted tie net therefore keeps at most 60 inputs, the nearest to the tie cell and its island's free buffers among them. The rest are split by place into runs of at most 30, since a spare BUFx2 gave 346 ps of slew on 54 inputs, each driven by one of the free buffers, whose input stays on the tie net, so every input still sees a constant 0. After routing, the patched layout is extracted and timed at SS and FF, and the report goes to the run record. Only the spares' pins, the patch's nets, the nets that gain or lose a pin and the tie nets change, and no base cell is added, moved, resized or removed.
 
-Routing. The wires of every changed net are taken out and the whole layout is global-routed incrementally, which gives the changed nets guides around the existing wires. Every other net is then held: in a scratch copy of the layout its wires and vias become fixed shapes of a special net, and only the changed nets are routed, by OpenROAD's detailed router, since the flow's own router moved or crossed the wires of other nets in each way that it was tried (run record of release 1.2). After each pass the routed nets are spliced into the layout, and the detailed router's rule check runs on the spliced layout in a box around the changed nets' pins, where the held nets are regular nets again, because the router checks its new wires against the held shapes but not for corner spacing. A pass that leaves violations, the router's own or those between two nets, one of them routed, that the check finds, frees the held nets that they name, as long as all their wires lie within the change's layers, and routes again, up to six passes. After each pass every routed net's cell pins are checked against its wires and vias (``flow/metal_eco/reach.py``), since the router once passed a route that stopped short of a pin. A freed net with a pin not reached, or whose pin the router reports lost, is held again from then on, and a pass with such an open is kept only if every pass has one. In the kept pass, a new wire's end that still meets a held wire's corner is extended along its track into a parallel run, where the extension clears the nearby shapes and, on M4 to M7, the deck's 44 nm run length (``flow/metal_eco/corners.tcl``); the extended route is kept unless the rule check finds more violations in it. Markers on held nets alone are not counted: on the base layout, which the sign-off's routing check passes, the check reports 56 in the box around the two large islands, 53 of them on single nets and 3 corner spacings between held nets. The routed nets are then spliced into the base layout's DEF, so every other net keeps its wires exactly.
+Routing. The wires of every changed net are taken out and the whole layout is global-routed incrementally, which gives the changed nets guides around the existing wires. Every other net is then held: in a scratch copy of the layout its wires and vias become fixed shapes of a special net, and only the changed nets are routed, by OpenROAD's detailed router, since the flow's own router moved or crossed the wires of other nets in each way that it was tried (run record of release 1.2). After each pass the routed nets are spliced into the layout, and the detailed router's rule check runs on the spliced layout in a box around the changed nets' pins, where the held nets are regular nets again, because the router checks its new wires against the held shapes but not for corner spacing. A pass that leaves violations, the router's own or those between two nets, one of them routed, that the check finds, frees the held nets that they name, as long as all their wires lie within the change's layers, and routes again, up to six passes. After each pass every routed net's cell pins are checked against its wires and vias (``flow/metal_eco/reach.py``), since the router once passed a route that stopped short of a pin. A freed net with a pin not reached, or whose pin the router reports lost, is held again from then on, and a pass with such an open is kept only if every pass has one. In the kept pass, a new wire's end that still meets a held wire's corner is extended along its track into a parallel run, where the extension clears the nearby shapes and, on M4 to M7, the deck's 44 nm run length (``flow/metal_eco/corners.tcl``). Two corners are too close when they are closer than the rule both across and along the track, as the rule check counts them, whatever their diagonal distance. Where every extension of the new wire's end is blocked, the held wire's end is extended instead, if it is a signal or clock net: that adds metal to the held net and changes none of its connections. Up to three such rounds run, each on the markers that the one before left, and a round is kept only if the rule check then finds fewer violations in its box. Markers on held nets alone are not counted: on the base layout, which the sign-off's routing check passes, the check reports 56 in the box around the two large islands, 53 of them on single nets and 3 corner spacings between held nets. The routed nets are then spliced into the base layout's DEF, so every other net keeps its wires exactly.
 
 Layers. The changed nets may use M1 to M7 and V1 to V6. Confined to M5 and below, the router still left about 80 violations among the held wires after 24 iterations, because the patch's nets run between the register port and the tracker across the densest part of the die. M8 and M9 carry the supply grid alone, so they and V7 and V8 never change, and the release 1.2 sign-off holds them in its ``[frozen]`` table with the base layers, pins, pin order and outline. The M6 and M7 reserved tracks are blockages in the layout, so the new wires keep off them. In a mask set this means that the metal and via masks from M1 to M7 are made again, and the base layers and the top four masks are kept.
 
