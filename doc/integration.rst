@@ -131,7 +131,7 @@ Ports                                           Clock     Input, max (ps)   Outp
 every port in scan shift                        its own   2000              2000
 ==============================================  ========  ================  ================
 
-The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.2 layout (sign-off run 75) the views of ``make views`` are within 5.16 ps of flat timing on the same 18 arcs, each difference on the safe side (run record Spare cells and the metal-only ENTRIES_PEAK change).
+The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.2 layout (sign-off runs 75 and 77, whose layouts differ only by lengthened line ends) the views of ``make views`` are within 5.16 ps of flat timing on the same 18 arcs, each difference on the safe side, the same figures in both builds (run record Spare cells and the metal-only ENTRIES_PEAK change).
 
 An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
 
@@ -198,7 +198,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+1.8 ps at SS on the base layout in sign-off runs 63 and 74, and +1.5 ps on the release 1.2 layout in run 75, both on ``mc_wr_ready`` into a write-data clock gate's enable), and with it the ``minimum_period`` in the SS Liberty view: 709.9 ps for ``clk_core`` and 897.2 ps for ``clk_reg`` in the views of the release 1.2 layout built for run 75 (``make views``),
+* the block's own setup margin at 1.4 GHz (+1.8 ps at SS on the base layout in sign-off runs 63, 74 and 76, and +1.5 ps on the release 1.2 layout in runs 75 and 77, both on ``mc_wr_ready`` into a write-data clock gate's enable), and with it the ``minimum_period`` in the SS Liberty view: 709.9 ps for ``clk_core`` and 897.2 ps for ``clk_reg`` in the views of the release 1.2 layout built for runs 75 and 77 (``make views``; the SS view is the same file in both builds),
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check

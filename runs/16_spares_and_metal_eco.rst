@@ -287,3 +287,82 @@ setup and hold requirements larger, its clock-to-output later):
   SS  mc_wr_ready    setup / hold                   -113.09 / 345.06  -109.51 / 340.80  -3.58 / +4.26
   SS  mc_wr_data[5]  clock to output, late / early  714.05 / 620.56   708.89 / 616.88   +5.16 / +3.68
   largest difference 5.16 ps over 18 ports and corners
+
+Attempt 5: the corner model and held line ends
+----------------------------------------------
+
+Both markers of run 75 came from the line-end step. The step took two
+corners as clear when their diagonal distance met the rule, but the rule
+check flags a pair that is closer than the rule both across and along the
+track. On M3, the extension of ``metal_eco041``'s end to overlap ``net2730``
+by 18 nm put its new corner 18 nm across and 18 nm along from a via pad of
+``net1476``, against 20 nm. On M5, the routed stub of ``_004402_`` could not be
+extended into the deck's 44 nm run without ending 20 nm from ``_022142_``'s
+line end, and the other end of the pair belongs to the SRAM read-data net
+``_021972_``, which the passes may not free.
+
+The fifth attempt (commit f205e44) changes the line-end step alone; the
+assignment, the patch and the six routing passes are those of attempt 4,
+and the stage reproduced their counts exactly. Corner spacing is now
+modelled as the rule check counts it. Where every extension of the routed
+net's end is blocked, the held net's end is tried, if it is a signal or
+clock net: that lengthens a held wire and changes none of its connections.
+The line-end rounds work on the kept pass's spliced layout, up to three, each
+on the markers that the round before left, and a round is kept only if the
+rule check then finds fewer violations in its box. The step was first
+replayed on the kept pass of the clean build of runs 74 and 75; the stage's
+own run in the clean build below wrote the same layout DEF byte for byte:
+
+::
+
+  metal ECO corners: 367 violations, 23 corner markers between a routed and a held net, 23 extended (1 of them at the held net's end), 0 left; ...
+  metal-eco: line-end round 1: 23 line ends extended; 367 violations in the checked box before and 344 after
+  metal ECO corners: 344 violations, 0 corner markers between a routed and a held net, 0 extended (0 of them at the held net's end), 0 left; ...
+
+``metal_eco041`` now overlaps ``net2730`` by 14 nm, which keeps its corner 22 nm
+along from ``net1476``'s pad, and ``_021972_``'s end on M5 is lengthened by
+55 nm into a 44 nm run beside ``_004402_``. The 344 violations that remain in
+the box are the base layout's own: 301 of other kinds and 43 corner markers
+between held nets, which the sign-off's routing check does not count on the
+base layout either (specification Metal-only changes). The stage's own timing
+was unchanged: +3.9 ps of setup at SS through the patch, +3.4 ps of hold at
+FF, and no slew or capacitance violators.
+
+Runs 76 and 77 are ``make signoff`` on a clone of commit f205e44 with an
+empty build folder and an empty HOME, in one command. The base layout ended
+SIGNOFF PASS with the figures of runs 63 and 74. The metal-only layout ended
+SIGNOFF PASS with 29 checks passed (run 77), and its figures equal run 75's:
+
+::
+
+  PASS  frozen       8 of 8 items passed, 268 s
+  PASS  lvs          7 of 7 items passed, 390 s
+  PASS  equiv        6 of 6 items passed, 429 s
+  PASS  slack        36 of 36 items passed, 518 s
+  PASS  routing      6 of 6 items passed, 1268 s
+  PASS  drc          3 of 3 items passed, 1891 s
+  SIGNOFF PASS leduc_ulu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +1.5 ps at SS on the base path from ``mc_wr_ready`` into a write-data
+clock gate's enable, hold +3.4 ps at FF, the port skew 30.1 ps against 35.7,
+the worst slew 311.2 ps against 320 (an unused spare's input on a rerouted
+tie net), power 85.66 mW, and the frozen check counts 170 nets rerouted
+(run 75: 169; the lengthened ``_021972_`` is the one more). ``runs/signoff.csv``
+came out byte for byte as committed. The floorplan, rule, pin and flow
+checks and ``make checks`` passed after the sign-off runs.
+
+Run 78 is ``signoff run signoff/leduc_ulu.toml --release -j 6`` on the same
+layout in the same clone, under its own output folder
+(``build/signoff/leduc_ulu_release``), with the release bars:
+
+::
+
+  PASS  routing      6 of 6 items passed, 1319 s
+  PASS  drc          3 of 3 items passed, 1907 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS leduc_ulu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make view-arcs`` in the same clone against run 77's sign-off folder gave
+the figures of run 75 to the hundredth of a picosecond: 18 port arcs within
+5.16 ps of flat timing, each on the safe side. ``make picture`` drew the
+committed picture again byte for byte.

@@ -80,6 +80,9 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 73   4c whole, working tree (f7850a9)   sign-off    +0.8      0         +3.4         --        2    12,964           79,421   16
 74   clean clone, base (03bb57b)        sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
 75   clean clone, metal-only (03bb57b)  sign-off    +1.5      0         +3.4         --        2    12,964           79,421   16
+76   clean clone, base (f205e44)        sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
+77   clean clone, metal-only (f205e44)  sign-off    +1.5      0         +3.4         --        0    12,964           79,421   16
+78   release run of run 77 (--release)  sign-off    +1.5      0         +3.4         --        0    12,964           79,421   16
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -96,11 +99,11 @@ without the 35 macros. Synthesized cell area is the total less the macros'
 41,575 um2.
 
 ``runs/signoff.csv`` is written by the sign-off's ``--record`` option and is
-not edited by hand. Its ``leduc_ulu`` rows come from run 60, the whole
-sign-off that ``make signoff`` ran at commit 138887c on the release 1.1
-layout, and its ``leduc_ulu_base`` rows from run 63, the base layout of
-release 1.2. Release
-1.0's rows (run 42, commit 40dddcb) are in that commit's history.
+not edited by hand. Its ``leduc_ulu`` rows come from the release 1.2
+metal-only layout (runs 75 and 77 wrote the same rows), and its
+``leduc_ulu_base`` rows from its base layout (runs 63, 74 and 76 wrote the
+same rows). Release 1.1's rows (run 60, commit 138887c) and release 1.0's
+(run 42, commit 40dddcb) are in those commits' history.
 
 Runs 28 to 37 are the cell-count and hold runs of record 11 (runs 33 to 36
 are given there). Runs 39 to 41 give the ECO's own timing on the sign-off's
@@ -130,4 +133,9 @@ ENTRIES_PEAK RTL, before its decode was registered in halves, which
 a clone of commit 03bb57b with an empty build folder, moved to commit 4427195
 (the pending list and documents) before its sign-off runs: the base layout
 passed, and the metal-only layout ended open on two corner spacings, run 75's
-DRC column being the sign-off routing check's count.
+DRC column being the sign-off routing check's count. Runs 76 and 77 are ``make signoff``
+on a clone of commit f205e44 (the fifth metal-only attempt: the line-end
+step's corner model and held line ends) with an empty build folder and an
+empty HOME: both layouts passed. Run 78 is ``signoff run
+signoff/leduc_ulu.toml --release`` on run 77's layout in the same clone,
+under its own output folder.
