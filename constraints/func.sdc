@@ -66,12 +66,10 @@ set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_core_n is asynchronous and reaches only the first stage of its synchronizer here. One core period keeps the wire short enough to settle within the first sampling cycle.
+# rst_core_n is asynchronous and reaches only the first stages of its two synchronizers, on clk_core and on clk_reg. One core period keeps the wire short enough to settle within the first sampling cycle of either.
 set_max_delay -ignore_clock_latency 714 -from [get_ports rst_core_n]
-# rst_core_n has no hold relation to clk_core, since the synchronizer resolves it.
+# rst_core_n has no hold relation to either clock, since the synchronizers resolve it.
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_core_n also masks reg_ack through one gate, so that no acknowledge is seen while the core is in reset. The port's output budget is added to the one core period that the block may take.
-set_max_delay -ignore_clock_latency 2514 -from [get_ports rst_core_n] -to [get_ports reg_ack]
 # rst_reg_n is asynchronous and reaches only the first stage of its synchronizer here, bounded by one clk_reg period.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_reg_n]
 # rst_reg_n has no hold relation to clk_reg, since the synchronizer resolves it.

@@ -98,7 +98,7 @@ The chip's grid joins the block on the M9 straps and must feed them along their 
 Clocks
 ------
 
-``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. ``clk_reg`` may stop between accesses, from the second edge after the one at which the host takes ``reg_ack``, because the front end samples ``rst_core_n`` until then. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
+``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. ``clk_reg`` may stop between accesses, from the edge at which the host takes ``reg_ack``. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
 The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the layout built at commit 7a42f14, which sign-off run 94 judged. The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
@@ -119,7 +119,7 @@ clk_reg   FF      79.2 / 95.0 / 98.4        19.2        none
 Port budgets
 ------------
 
-Every port is registered inside the block, and no path runs from a data input to an output (``rst_core_n`` to ``reg_ack`` is given below). The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (494.1 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean. The SDC views (``leduc_ulu_func_SS.sdc`` and the others, one for each mode and corner) need no other script: every input and output delay names, with ``-reference_pin``, the clock pin of the register whose arrival at that corner lies nearest the mean, the register that the sign-off's timing uses. A view therefore gives the signed-off port slacks only with its own corner's libraries and the block's SPEF, and read without them its budgets would count from another edge. ``make views`` reads each view alone on the layout and fails if any port's setup or hold slack differs from the one that the constraints give.
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (494.1 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean. The SDC views (``leduc_ulu_func_SS.sdc`` and the others, one for each mode and corner) need no other script: every input and output delay names, with ``-reference_pin``, the clock pin of the register whose arrival at that corner lies nearest the mean, the register that the sign-off's timing uses. A view therefore gives the signed-off port slacks only with its own corner's libraries and the block's SPEF, and read without them its budgets would count from another edge. ``make views`` reads each view alone on the layout and fails if any port's setup or hold slack differs from the one that the constraints give.
 
 ==============================================  ========  ================  ================
 Ports                                           Clock     Input, max (ps)   Output, max (ps)
@@ -133,7 +133,7 @@ every port in scan shift                        its own   2000              2000
 
 The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.3 layout (sign-off run 94) the views of ``make views`` are within 2.02 ps of flat timing on the same 18 arcs (``make view-arcs``), the largest on the hold arc of ``reg_wdata[0]`` at SS.
 
-An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget. ``rst_core_n`` also masks ``reg_ack`` through one gate, so the timing views have an arc from ``rst_core_n`` to ``reg_ack``, bounded to one ``clk_core`` period inside the block.
+An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
 
 Resets
 ------
@@ -149,9 +149,11 @@ Reset             Minimum low time          Alone, it does this
                                             ``STATUS.CORE_RESET``. No credit is granted until software
                                             has cleared ``CORE_RESET``, reprogrammed the regions and
                                             set ``CONTROL.ENABLE``. A register access whose ``reg_ack``
-                                            the host had not taken when it fell is carried out after
-                                            the reset. ``reg_ack`` is 0 while it is low. It must also
-                                            last more than two ``clk_reg`` periods.
+                                            had not risen when it fell is carried out after the reset.
+                                            ``reg_ack`` can still rise at the first three ``clk_reg``
+                                            edges after it falls, for an access that is then complete,
+                                            and is 0 from then until the reset ends. While an access
+                                            is open it must last more than two ``clk_reg`` periods.
 ``rst_reg_n``     4 ``clk_reg`` cycles      clears the register front end only. An access already
                                             taken may or may not take effect. Its ``reg_ack`` can
                                             still rise at the first three ``clk_reg`` edges after

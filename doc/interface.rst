@@ -26,12 +26,13 @@ Reset             Minimum low time          Reason
 ================  ========================  ==================================================================
 ``rst_core_n``    16 ``clk_core`` cycles,   synchronizer (3 cycles), one gated clock edge, and the core half of
                   and more than two         the register crossing, whose request synchronizer takes 3 cycles.
-                  ``clk_reg`` periods       The register front end samples ``rst_core_n`` on ``clk_reg`` and
-                                            must see every core reset.
+                  ``clk_reg`` periods       The register front end samples ``rst_core_n`` on ``clk_reg``. It
+                                            must see every core reset, and must drop the request of an access
+                                            acknowledged as the reset falls before the core leaves reset.
 ``rst_reg_n``     4 ``clk_reg`` cycles      synchronizer (3 cycles) and one edge of the front end
 ================  ========================  ==================================================================
 
-``rst_core_n`` is the reset of the whole channel. The fabric link's credit state and the memory controller's queues for this channel must be reset with it, and no transfer may be offered on an input of the core domain while it is low. From three ``clk_core`` edges after ``rst_core_n`` falls until three edges after it rises, every output of the core domain is inactive (``fab_req_credit``, ``fab_cpl_valid``, ``mc_rd_req_valid``, ``mc_rd_ready``, ``mc_wr_valid`` are 0), and ``mc_rd_*`` and ``mc_pc_*`` inputs are ignored. After a core reset the block clears the region epoch table (256 cycles), sets ``STATUS.CORE_RESET``, and grants no credit until ``CONTROL.ENABLE`` is set again. A write of 1 to ``ENABLE`` is ignored while ``STATUS.CORE_RESET`` is set, so software clears ``CORE_RESET``, programs the regions and then sets ``ENABLE``, and reads ``CONTROL`` back to see that it took. A register access that ``rst_core_n`` meets before the host has taken its ``reg_ack`` is carried out after the reset, and a late ``ENABLE`` write then finds ``CORE_RESET`` set and grants no credit while the regions are still cleared. Such a write may also have taken effect before the reset. An access whose ``reg_ack`` was taken before ``rst_core_n`` fell is complete, and the reset clears what it wrote. Power-up is a core reset like any other.
+``rst_core_n`` is the reset of the whole channel. The fabric link's credit state and the memory controller's queues for this channel must be reset with it, and no transfer may be offered on an input of the core domain while it is low. From three ``clk_core`` edges after ``rst_core_n`` falls until three edges after it rises, every output of the core domain is inactive (``fab_req_credit``, ``fab_cpl_valid``, ``mc_rd_req_valid``, ``mc_rd_ready``, ``mc_wr_valid`` are 0), and ``mc_rd_*`` and ``mc_pc_*`` inputs are ignored. After a core reset the block clears the region epoch table (256 cycles), sets ``STATUS.CORE_RESET``, and grants no credit until ``CONTROL.ENABLE`` is set again. A write of 1 to ``ENABLE`` is ignored while ``STATUS.CORE_RESET`` is set, so software clears ``CORE_RESET``, programs the regions and then sets ``ENABLE``, and reads ``CONTROL`` back to see that it took. A register access that ``rst_core_n`` meets before its ``reg_ack`` rises is carried out after the reset, and a late ``ENABLE`` write then finds ``CORE_RESET`` set and grants no credit while the regions are still cleared. Such a write may also have taken effect before the reset. An access whose ``reg_ack`` has risen is complete, and a reset that falls after it clears what it wrote. Power-up is a core reset like any other.
 
 ``rst_reg_n`` resets only the register front end. An access whose request had already been taken when ``rst_reg_n`` fell may or may not take effect. For such an access ``reg_ack`` can still rise at the first three ``clk_reg`` edges after ``rst_reg_n`` falls. From then until the reset ends it is 0. The first request after the reset ends is accepted and acknowledged normally, after any access still running in the core domain has ended.
 
@@ -195,7 +196,7 @@ Port                    Direction  Description
 ``reg_rdata[31:0]``     out        read data, valid with ``reg_ack``, 0 after a write
 ======================  =========  ======================================================
 
-Every register is in the core domain, so each access crosses into ``clk_core`` and back and takes about ten ``clk_reg`` cycles. The host issues one access at a time and waits for ``reg_ack`` before the next ``reg_req``, which may come in the cycle after ``reg_ack``. A request while an access is running is ignored. The host takes ``reg_ack`` and ``reg_rdata`` at the rising ``clk_reg`` edge that ends the cycle in which ``reg_ack`` is high. ``reg_ack`` is masked by the ``rst_core_n`` port and is never high while it is low. An access that a core reset meets before the host has taken its ``reg_ack`` is issued again once the core is out of reset, and is acknowledged once, when it completes. An unlisted address reads 0 and ignores writes. Bits outside a register's fields read 0 and ignore writes.
+Every register is in the core domain, so each access crosses into ``clk_core`` and back and takes about ten ``clk_reg`` cycles. The host issues one access at a time and waits for ``reg_ack`` before the next ``reg_req``, which may come in the cycle after ``reg_ack``. A request while an access is running is ignored. The host takes ``reg_ack`` and ``reg_rdata`` at the rising ``clk_reg`` edge that ends the cycle in which ``reg_ack`` is high. ``reg_ack`` comes from a ``clk_reg`` register, and an access whose ``reg_ack`` has risen is complete. For an access already in its crossing, ``reg_ack`` can still rise at the first three ``clk_reg`` edges after ``rst_core_n`` falls. Such an access is complete, and the reset clears what it wrote. From then until the reset ends ``reg_ack`` is 0. An access that a core reset meets before its ``reg_ack`` rises is issued again once the core is out of reset, and is acknowledged once, when it completes. A request in the cycle after ``reg_ack`` is taken whether or not ``rst_core_n`` has fallen. An unlisted address reads 0 and ignores writes. Bits outside a register's fields read 0 and ignore writes.
 
 =========  ====================  ======  ====================================================================
 Address    Name                  Access  Description

@@ -33,7 +33,7 @@ Clock gates (``ulu_clock_gate``) clock every macro port and every wide register 
 
 The enable of a gate whose flops have a synchronous reset includes the synchronized reset, so those flops see at least one edge while reset is held. Gates of flops without a reset leave the reset out, because those flops held their value through reset before they were gated and an edge in reset would load them. The macro gates leave it out too. Every access register resets to 0, so a macro sees no edge while reset is held, and a macro has no state that a reset clears. The minimum reset lengths in the interface document cover the synchronizer, that gated edge and the synchronizers of the register crossing.
 
-Core reset alone clears the tracker, the fence slots, the ingress queue and the core half of the register crossing. The front end sees the reset through its own synchronizer of ``rst_core_n``, drops its request, and issues the access again once the core is out of reset and the acknowledge is low. It keeps each access open until the sample of that synchronizer taken at the edge at which the host takes ``reg_ack`` has reached it, and masks ``reg_ack`` with both the synchronizer and the ``rst_core_n`` port. The host therefore never takes the acknowledge of an access that a core reset met, and the access is acknowledged once, after the reset. Register reset alone clears the front end only. The core completes any access that it had already seen and drops its acknowledge when the front end's request falls.
+Core reset alone clears the tracker, the fence slots, the ingress queue and the core half of the register crossing. The front end sees the reset through its own synchronizer of ``rst_core_n``. It decides once, when the acknowledge comes back from the crossing, whether the access is complete: it raises the ``reg_ack`` register only while the synchronized reset is high, and an access so acknowledged is complete, even if the reset has already fallen at the port. Where the synchronized reset is low first, the front end drops its request and issues the access again once the core is out of reset and the acknowledge is low, so the access is acknowledged once, after the reset. A request in the cycle after ``reg_ack`` is held until the access has closed and is never dropped. Register reset alone clears the front end only. The core completes any access that it had already seen and drops its acknowledge when the front end's request falls.
 
 Units
 -----

@@ -44,7 +44,6 @@ module ulu_regs #(
   logic [11:0] front_addr;
   logic [31:0] front_wdata;
   logic        front_ack;
-  logic        front_reg_ack;
   logic        core_up;
   logic        core_req;
   logic        core_ack;
@@ -59,7 +58,7 @@ module ulu_regs #(
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
-    .reg_ack     (front_reg_ack),
+    .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
     .cross_req   (front_req),
     .cross_write (front_write),
@@ -91,11 +90,6 @@ module ulu_regs #(
     .d     (rst_core_port_n),
     .q     (core_up)
   );
-
-  // The synchronized view of the core reset is two clk_reg edges late, so the
-  // acknowledge is masked by the port itself. The front end replays an access
-  // whose acknowledge this masked.
-  assign reg_ack = front_reg_ack && rst_core_port_n;
 
   ulu_regs_core #(
     .TRACKER_DEPTH (TRACKER_DEPTH)

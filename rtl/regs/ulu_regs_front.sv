@@ -29,29 +29,17 @@ module ulu_regs_front (
 
   state_t      state;
   logic        pending;
-  logic        ack_raised;
-  logic        touched;
   logic [1:0]  drop_age;
-  logic        decide;
-  logic        replay;
   logic        take_next;
   logic        in_req;
   logic        in_write;
   logic [11:0] in_addr;
   logic [31:0] in_wdata;
 
-  // An access stays open until every core reset that could have cut it has
-  // been sampled, up to the clk_reg edge after reg_ack at which the host takes
-  // it. That sample reaches the state machine at drop_age 2.
-  assign decide    = (state == WAIT_DROP) && (drop_age == 2'd2);
-  assign replay    = touched || !core_up;
-  assign take_next = (state == WAIT_DROP) && drop_age[1] && in_req && !(decide && replay);
-
-  // core_up masks the whole acknowledge cycle after a reset that fell before
-  // the edge raising it. A reset spans more than two clk_reg cycles, so with
-  // the port term in ulu_regs the host never takes the acknowledge of an
-  // access that a reset met, and the replay brings its own.
-  assign reg_ack = ack_raised && core_up;
+  // The acknowledge is raised only while the synchronized core reset is high,
+  // and an access whose acknowledge was raised is complete. One that a core
+  // reset meets earlier is dropped and issued again after the reset.
+  assign take_next = (state == WAIT_DROP) && drop_age[1] && in_req;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -97,14 +85,13 @@ module ulu_regs_front (
   // four-phase handshake, replayed after a core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      cross_req  <= 1'b0;
-      ack_raised <= 1'b0;
-      reg_rdata  <= '0;
-      touched    <= 1'b0;
-      drop_age   <= '0;
+      state     <= IDLE;
+      cross_req <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+      drop_age  <= '0;
     end else begin
-      ack_raised <= 1'b0;
+      reg_ack <= 1'b0;
       if (drop_age != 2'd3)
         drop_age <= drop_age + 2'd1;
       case (state)
@@ -124,20 +111,15 @@ module ulu_regs_front (
             drop_age  <= '0;
             state     <= RETRY;
           end else if (cross_ack) begin
-            cross_req  <= 1'b0;
-            ack_raised <= 1'b1;
-            reg_rdata  <= cross_rdata;
-            touched    <= 1'b0;
-            drop_age   <= '0;
-            state      <= WAIT_DROP;
+            cross_req <= 1'b0;
+            reg_ack   <= 1'b1;
+            reg_rdata <= cross_rdata;
+            drop_age  <= '0;
+            state     <= WAIT_DROP;
           end
         end
         WAIT_DROP: begin
-          if (!core_up)
-            touched <= 1'b1;
-          if (decide && replay)
-            state <= RETRY;
-          else if (drop_age[1] && !cross_ack)
+          if (drop_age[1] && !cross_ack)
             state <= IDLE;
         end
         default: begin
