@@ -181,6 +181,17 @@ The slot-group phase in ``late_persist`` concerns release 1.0's free-list surviv
 
 The lookup mutant's equivalence was proved once by k-induction in SymbiYosys on the lookup module, with every input and SRAM output free, outside the project's make targets. The proof is not kept in the repository. The queue mutant's equivalence follows from the comparison above and was checked over all 64 values of ``count``.
 
+Register port across a core reset
+---------------------------------
+
+The resets run opens with register accesses that a core reset meets. Each access is judged by the ``clk_reg`` edge at which its ``reg_ack`` rose at the port, counted from the fall of ``rst_core_n``. An access whose ``reg_ack`` rose before the fall or at one of the three edges after it is complete, and the reset must clear what it wrote. Any other access must be acknowledged once, after the reset, and must then have taken effect. A read must return its value either way. Every run also fails when ``reg_ack`` changes at the port other than at a rising ``clk_reg`` edge, when the host takes it at the fifth or a later edge after the fall while ``rst_core_n`` is still low, and when the host takes it with no access outstanding. The host issues a queued access in the cycle after ``reg_ack``, the earliest that the interface allows.
+
+The first phase places the fall inside the host's own path delay. The host takes ``reg_ack`` and ``reg_rdata`` through 0.407, 0.9 or 1.5 ns, all inside the port's 1.8 ns output budget, so it samples the port that much and 10 ps more ahead of the edge. A core reset of at least 16 cycles falls 20 ps, 195 ps, three quarters of the path or the path less 10 ps ahead of the edge at which the host takes the acknowledge of a ``LOG_DATA_BASE`` write. The host has then sampled the acknowledge before the fall, while the front end samples the fall at that edge. Each point runs alone and again with a ``LOG_HDR_BASE`` write that the host issues in the cycle after the acknowledge. ``LOG_DATA_BASE`` must read 0 afterwards, and the second write must be acknowledged once, after the reset, and read back. The phase checks that each fall landed between the host's sample and the edge.
+
+The second phase sweeps the fall over every ``clk_core`` cycle of a crossing and eight cycles past it, with 16- and 40-cycle resets, for a ``LOG_DATA_BASE``, ``CONTROL`` and ``REGION_CMD`` write and an ``ID`` read. A sweep fails unless some accesses are complete at the reset and some are carried out after it. Later in the run, 72 falls in an ``HDR_IDLE_CYCLES`` write or an ``ID`` read are judged the same way.
+
+Release 1.3's RTL (commit 07d697f) fails the first phase at every point. Its ``reg_ack`` is masked by the ``rst_core_n`` port, which the host's path delay hides, and its front end then issues the acknowledged write again. The run reports ``reg_ack went to 0 at 539.357 ns, 3.980 ns after a clk_reg edge``, then ``reg_ack with no access outstanding``, ``LOG_DATA_BASE reads 00317a5c, expected 00000000``, and with the second write ``LOG_HDR_BASE reads 00000000, expected 00c40e93``. Skipping the first phase, release 1.3 fails the sweep with ``reg_ack rose 2 times for one access`` wherever the port masked an acknowledge that had risen. A copy of the current RTL that delays ``reg_ack`` by two more ``clk_reg`` registers fails with ``reg_ack taken at clk_reg edge 5 after rst_core_n fell``, and one that acknowledges a request taken while the core is in reset without carrying it out fails with ``LOG_HDR_BASE write acknowledged 8.020 ns after the fall, before the reset ended``. The resets run takes about 5 s in Verilator and 2 s in the simulator.
+
 Register files
 --------------
 
@@ -191,9 +202,9 @@ Listed weaknesses
 
 The log-full run cannot show all 512 write-data slots free at once at the ports, because at most 32 queued and 32 tracked writes hold slots. It shows instead that 1,200 rejections leave every later write performed, and that 16 rounds which fill every tracker entry and the queue behind them are performed whole.
 
-In the resets run, a ``CONTROL`` or ``REGION_CMD`` write carried out after a core reset leaves the same register contents as one that the reset cleared, so for these two only the order of ``reg_ack`` and the reset, and the credits, tell the outcomes apart.
+In the resets run, a ``CONTROL`` or ``REGION_CMD`` write carried out after a core reset leaves the same register contents as one that the reset cleared, so for these two only the edge at which ``reg_ack`` rose, and the credits, tell the outcomes apart.
 
-The host's flop and the front end's synchronizer both sample ``rst_core_n`` at the edge at which the host takes ``reg_ack``. A fall within their difference in path delay of that edge can leave them disagreeing, which no synchronous design avoids. The testbench samples 10 ps ahead of the edge.
+The check that ``reg_ack`` moves only at rising ``clk_reg`` edges holds in the RTL simulation, which has no delays, and would not hold on a netlist with delays. In the sweep the front end raises ``reg_ack`` no later than the second edge after the fall, so the third edge that the interface allows is reached only by a copy of the RTL with two more stages on the front end's synchronizer of ``rst_core_n``, which passes.
 
 ``ulu_tracker`` is not proved equal to release 1.0 (see Equivalence). The search ended without an answer after 1,328 s, and a second run with a budget of 5,400 s ended the same way after 3,101 s; no trace shows a difference at a port. Of release 1.0's registers, 554 found no partner: the 32 entries of the wake queue, which release 1.1 keeps behind a gate each, the per-entry address registers, which had one gate for each group of eight and now have one each, and the park slots. They have no reset, so they cannot be paired by their values after the reset. For this unit the gated registers are still compared with the registers they replace only by the testbench. The unit proofs hold all resets low together at the start, so ``ulu_regs`` relies on both reset ports being asserted together at power-up.
 

@@ -136,6 +136,8 @@ module ulu_tb;
   int reg_high_edges = 0;
   int reg_last_low = 3;
   bit reg_live = 1'b0;
+  longint reg_edges = 0;
+  realtime reg_edge_at = 0.0;
 
   // the cycle counters move at the falling edges, so that tests woken by a rising edge read them without a race
   always @(posedge clk_core) begin
@@ -152,6 +154,8 @@ module ulu_tb;
   end
 
   always @(posedge clk_reg) begin
+    reg_edges = reg_edges + 1;
+    reg_edge_at = $realtime;
     if (!rst_reg_n) begin
       reg_low_edges = reg_low_edges + 1;
       reg_high_edges = 0;
@@ -211,6 +215,7 @@ module ulu_tb;
   longint core_fall_reg_cycle = -1;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = -1.0;
+  longint core_fall_edges = 0;
 
   // fabric sender
   ulu_request send_queue[$];
@@ -290,12 +295,8 @@ module ulu_tb;
       core_reset_at = -1;
     end
     if (core_reset_request > 0) begin
-      rst_core_n = 1'b0;
-      core_reset_left = core_reset_request;
+      drop_core_reset(core_reset_request);
       core_reset_request = 0;
-      core_fall_cycle = cycle;
-      core_fall_reg_cycle = reg_cycle;
-      core_fall_time = $realtime;
     end
     else if (core_reset_left > 0) begin
       core_reset_left--;
@@ -306,6 +307,16 @@ module ulu_tb;
       end
     end
   endtask
+
+  // a clk_reg edge at the very moment of the fall counts as one after it
+  function automatic void drop_core_reset(int length);
+    rst_core_n = 1'b0;
+    core_reset_left = length;
+    core_fall_cycle = cycle;
+    core_fall_reg_cycle = reg_cycle;
+    core_fall_time = $realtime;
+    core_fall_edges = reg_edge_at == $realtime ? reg_edges - 1 : reg_edges;
+  endfunction
 
   task automatic core_monitor();
     if (!core_live && core_quiet())
@@ -718,9 +729,11 @@ module ulu_tb;
   bit [31:0] reg_inject_wdata = '0;
   reg_transfer reset_target = null;
   int reset_target_offset = 0;
+  reg_transfer fall_target = null;
+  bit fall_armed = 1'b0;
+  real fall_lead_ns = 0.0;
   longint reg_acks = 0;
   int reg_release_wait = 0;
-  bit watch_ack_in_reset = 1'b0;
 
   // ENTRIES_PEAK since its last clear: cycles of the clear and the largest ENTRIES_BUSY read after it
   longint peak_clear_issue = 0;
@@ -731,18 +744,36 @@ module ulu_tb;
   initial trace = $test$plusargs("trace");
 
   // The host takes reg_ack and reg_rdata at the rising clk_reg edge that ends their cycle, so they
-  // are sampled just before that edge, and the host acts on them at the falling edge after it.
+  // are sampled just before that edge, and the host acts on them at the falling edge after it. A path
+  // delay outside the block moves the sample earlier by as much.
   logic reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen = '0;
   realtime reg_ack_seen_edge = 0;
+  realtime reg_next_edge = 0;
+  real host_path_ns = 0.0;
 
   initial begin
     forever begin
       @(posedge clk_reg);
-      #(reg_period_ns - 0.010);
+      reg_next_edge = $realtime + reg_period_ns;
+      #(reg_period_ns - 0.010 - host_path_ns);
       reg_ack_seen = reg_ack;
       reg_rdata_seen = reg_rdata;
-      reg_ack_seen_edge = $realtime + 0.010;
+      reg_ack_seen_edge = reg_next_edge;
+    end
+  end
+
+  // reg_ack comes from a clk_reg register, so at the port it moves only at rising clk_reg edges
+  always @(reg_ack) begin
+    if (reg_live && $realtime != reg_edge_at)
+      fail($sformatf("reg_ack went to %b at %0.3f ns, %0.3f ns after a clk_reg edge", reg_ack, $realtime,
+                     $realtime - reg_edge_at));
+    if (reg_ack === 1'b1 && reg_current != null) begin
+      reg_current.rises++;
+      if (reg_current.rises == 1) begin
+        reg_current.rise_time = $realtime;
+        reg_current.rise_edges = reg_edges;
+      end
     end
   end
 
@@ -792,9 +823,11 @@ module ulu_tb;
       fail("reg_ack unknown after reset");
     if (reg_ack_seen === 1'b1 && !reg_outstanding && reg_tolerate == 0)
       fail($sformatf("reg_ack with no access outstanding at %0t", $realtime));
-    if (watch_ack_in_reset && reg_ack_seen === 1'b1 && core_low_at(reg_edge_time()))
-      fail($sformatf("reg_ack taken at the clk_reg edge at %0.3f ns, %0.3f ns after rst_core_n fell and while it is low",
-                     reg_edge_time(), reg_edge_time() - core_fall_time));
+
+    // reg_ack may rise at the first three clk_reg edges after the fall, and is taken at the edge after that
+    if (reg_ack_seen === 1'b1 && core_low_at(reg_edge_time()) && reg_edges - core_fall_edges > 4)
+      fail($sformatf("reg_ack taken at clk_reg edge %0d after rst_core_n fell (%0.3f ns), while it is low",
+                     reg_edges - core_fall_edges, reg_edge_time() - core_fall_time));
   endtask
 
   // the clk_reg edge at which the host took what it acts on at this falling edge
@@ -827,32 +860,31 @@ module ulu_tb;
       return;
     end
 
-    if (reg_current != null) begin
-      if (reg_ack_seen === 1'b1) begin
-        reg_current.rdata = reg_rdata_seen;
-        reg_current.acked = 1'b1;
-        reg_current.done = 1'b1;
-        reg_current.ack_time = $realtime;
-        reg_current.ack_cycle = cycle;
-        reg_current.ack_reg_cycle = reg_cycle;
-        if (trace)
-          $display("trace %0t reg cycle %0d: access to %h done", $realtime, reg_cycle, reg_current.address);
-        reg_acks++;
-        if (reg_current.write && reg_current.address[11:2] == REG_ENTRIES_PEAK[11:2]) begin
-          peak_clear_issue = reg_current.issue_cycle;
-          peak_clear_ack = cycle;
-          peak_floor = 0;
-        end
-        if (!reg_current.write && reg_current.address[11:2] == REG_ENTRIES_BUSY[11:2] && reg_rdata_seen > peak_floor)
-          peak_floor = reg_rdata_seen;
-        if (reg_current.write && reg_rdata_seen !== 32'h0)
-          fail($sformatf("reg_rdata %h after a write to %h, expected 0", reg_rdata_seen, reg_current.address));
-        if ($isunknown(reg_rdata_seen))
-          fail($sformatf("reg_rdata unknown for %h", reg_current.address));
-        reg_current = null;
-        reg_outstanding = 1'b0;
-        return;
+    if (reg_current != null && reg_ack_seen === 1'b1) begin
+      reg_current.rdata = reg_rdata_seen;
+      reg_current.acked = 1'b1;
+      reg_current.done = 1'b1;
+      reg_current.ack_time = $realtime;
+      reg_current.ack_cycle = cycle;
+      reg_current.ack_reg_cycle = reg_cycle;
+      if (trace)
+        $display("trace %0t reg cycle %0d: access to %h done", $realtime, reg_cycle, reg_current.address);
+      reg_acks++;
+      if (reg_current.write && reg_current.address[11:2] == REG_ENTRIES_PEAK[11:2]) begin
+        peak_clear_issue = reg_current.issue_cycle;
+        peak_clear_ack = cycle;
+        peak_floor = 0;
       end
+      if (!reg_current.write && reg_current.address[11:2] == REG_ENTRIES_BUSY[11:2] && reg_rdata_seen > peak_floor)
+        peak_floor = reg_rdata_seen;
+      if (reg_current.write && reg_rdata_seen !== 32'h0)
+        fail($sformatf("reg_rdata %h after a write to %h, expected 0", reg_rdata_seen, reg_current.address));
+      if ($isunknown(reg_rdata_seen))
+        fail($sformatf("reg_rdata unknown for %h", reg_current.address));
+      reg_current = null;
+      reg_outstanding = 1'b0;
+    end
+    else if (reg_current != null) begin
       if (rst_core_n)
         reg_wait++;
       if (reg_wait > 150) begin
@@ -872,6 +904,7 @@ module ulu_tb;
       return;
     end
 
+    // a queued access starts in the cycle after reg_ack
     if (reg_queue.size() == 0)
       return;
     if (reg_queue[0].after_core && !rst_core_n)
@@ -889,7 +922,23 @@ module ulu_tb;
     reg_current.issue_time = $realtime;
     if (reg_current == reset_target)
       core_reset_at = cycle + reset_target_offset;
+    if (reg_current == fall_target)
+      fall_armed = 1'b1;
   endtask
+
+  // a core reset that falls a set lead ahead of the edge at which the host takes the target's reg_ack
+  initial begin
+    forever begin
+      @(posedge reg_ack);
+      if (fall_armed) begin
+        fall_armed = 1'b0;
+        #(reg_period_ns - fall_lead_ns);
+
+        // the fall lies between clk_core edges, so one more cycle keeps the reset at its length
+        drop_core_reset(core_reset_length + 1);
+      end
+    end
+  end
 
   task automatic reg_access(reg_transfer transfer);
     transfer.done = 1'b0;
@@ -2351,7 +2400,9 @@ module ulu_tb;
     string where;
 
     $display("resets: an enable crosses in %0d clk_core and %0d clk_reg cycles", core_span, reg_span);
-    for (int offset = 1; offset <= core_span + 1; offset++) begin
+    // two cycles past the span, since the cycle count starts up to one core cycle ahead of the request and
+    // the last clk_reg cycle must be reached at any phase of the two clocks
+    for (int offset = 1; offset <= core_span + 2; offset++) begin
       transfer = new();
       transfer.write = 1'b1;
       transfer.address = REG_CONTROL;
@@ -2416,8 +2467,10 @@ module ulu_tb;
 
   // kept in the module, since loops that call tasks lose the stores of their locals (see the package)
   int crossing_spans[4];
-  int crossing_ack_first;
-  int crossing_fall_first;
+  int crossing_before;
+  int crossing_during;
+  int crossing_after;
+  longint crossing_last_edge;
 
   function automatic string crossing_name(crossing_kind_e kind);
     case (kind)
@@ -2464,16 +2517,26 @@ module ulu_tb;
     credit_locked = 1'b0;
   endtask
 
-  // The order of reg_ack and the fall of rst_core_n at the ports decides the outcome. An access
-  // acknowledged first is undone by the reset, and one that the reset met is carried out after it.
+  // An access whose reg_ack rose before the last core reset fell, or at one of the three clk_reg edges after
+  // the fall, is complete and the reset clears what it wrote. Any other must be acknowledged after the reset,
+  // once, for the access carried out again.
+  function automatic bit complete_at_reset(reg_transfer transfer, string where);
+    longint rise_edge = transfer.rise_edges - core_fall_edges;
+    if (transfer.rises != 1)
+      fail($sformatf("%s: reg_ack rose %0d times for one access", where, transfer.rises));
+    else if (rise_edge > 3 && core_low_at(transfer.rise_time))
+      fail($sformatf("%s: reg_ack rose at clk_reg edge %0d after the fall, while rst_core_n is low", where,
+                     rise_edge));
+    return rise_edge <= 3;
+  endfunction
+
   task automatic reset_in_crossing(crossing_kind_e kind, int offset, int length);
     reg_transfer transfer = crossing_transfer(kind);
     realtime request_edge;
-    realtime ack_edge;
     realtime fall;
     bit [31:0] value;
     bit [31:0] expected;
-    bit ack_first;
+    bit complete;
     string where;
 
     prepare_crossing(kind);
@@ -2496,20 +2559,24 @@ module ulu_tb;
       fail($sformatf("%s: no reg_ack", where));
       return;
     end
-    ack_edge = transfer.ack_time - reg_period_ns / 2.0;
-    ack_first = ack_edge <= fall;
-    where = $sformatf("%s, reg_ack %0.3f ns after the fall", where, ack_edge - fall);
-    if (ack_first)
-      crossing_ack_first++;
+    where = $sformatf("%s, reg_ack rising %0.3f ns after the fall", where, transfer.rise_time - fall);
+    complete = complete_at_reset(transfer, where);
+    if (transfer.rise_edges <= core_fall_edges)
+      crossing_before++;
+    else if (complete) begin
+      crossing_during++;
+      if (transfer.rise_edges - core_fall_edges > crossing_last_edge)
+        crossing_last_edge = transfer.rise_edges - core_fall_edges;
+    end
     else
-      crossing_fall_first++;
+      crossing_after++;
 
     // a second reg_ack for the access would come within one crossing
     repeat (10) @(posedge clk_reg);
 
     case (kind)
       CROSS_DATA_BASE: begin
-        expected = ack_first ? 32'h0 : CROSSING_DATA_BASE;
+        expected = complete ? 32'h0 : CROSSING_DATA_BASE;
         reg_read_word(REG_LOG_DATA_BASE, value);
         if (value != expected)
           fail($sformatf("%s: LOG_DATA_BASE reads %h, expected %h", where, value, expected));
@@ -2533,7 +2600,7 @@ module ulu_tb;
       // the reset clears the row buffer and sweeps the table, so a command carried out after it waits
       // for the sweep and writes the cleared buffer into row 0
       default: begin
-        if (!ack_first && transfer.ack_cycle < core_rise_cycle + 256)
+        if (!complete && transfer.ack_cycle < core_rise_cycle + 256)
           fail($sformatf("%s: acknowledged in clk_core cycle %0d, before the sweep after the reset ended (%0d)",
                          where, transfer.ack_cycle, core_rise_cycle + 256));
         reg_expect(REG_REGION_INDEX, 0, {where, ": REGION_INDEX"});
@@ -2544,6 +2611,118 @@ module ulu_tb;
     endcase
   endtask
 
+  // the host's own path delay on reg_ack and reg_rdata, with rst_core_n falling inside it
+
+  localparam bit [31:0] HOST_PATH_DATA_BASE = 32'h0031_7A5C;
+  localparam bit [31:0] HOST_PATH_HDR_BASE = 32'h00C4_0E93;
+
+  int host_path_falls;
+
+  // The host takes reg_ack through a path delay inside the 1.8 ns output budget, and rst_core_n falls within
+  // that delay ahead of the edge at which it is taken. The acknowledge rose before the fall, so the write is
+  // complete and cleared by the reset, and a write that the host issues in the next cycle is carried out after
+  // the reset.
+  task automatic reset_in_host_path(real path_ns, real lead_ns, bit follow);
+    reg_transfer transfer = new();
+    reg_transfer next = new();
+    realtime take_edge;
+    bit [31:0] value;
+    bit [31:0] expected;
+    string where;
+
+    transfer.write = 1'b1;
+    transfer.address = REG_LOG_DATA_BASE;
+    transfer.wdata = HOST_PATH_DATA_BASE;
+    next.write = 1'b1;
+    next.address = REG_LOG_HDR_BASE;
+    next.wdata = HOST_PATH_HDR_BASE;
+    where = $sformatf("host path %0.3f ns, core reset falling %0.3f ns ahead of the edge that takes reg_ack",
+                      path_ns, lead_ns);
+    if (follow)
+      where = {where, ", LOG_HDR_BASE written in the next cycle"};
+
+    host_path_ns = path_ns;
+    core_reset_length = 16;
+    repeat (2) @(posedge clk_reg);
+    fall_target = transfer;
+    fall_lead_ns = lead_ns;
+    reg_queue.push_back(transfer);
+    if (follow)
+      reg_queue.push_back(next);
+    wait_access(transfer);
+    fall_target = null;
+    if (fall_armed) begin
+      fall_armed = 1'b0;
+      fail($sformatf("%s: reg_ack never rose", where));
+      if (follow)
+        wait_access(next);
+      host_path_ns = 0.0;
+      return;
+    end
+    credit_locked = 1'b1;
+    take_edge = transfer.ack_time - reg_period_ns / 2.0;
+    if (transfer.acked && (core_fall_time <= take_edge - path_ns || core_fall_time >= take_edge))
+      fail($sformatf("bench: %s: the fall came %0.3f ns ahead of the edge, outside the path", where,
+                     take_edge - core_fall_time));
+    else
+      host_path_falls++;
+    wait_core_release();
+    if (follow)
+      wait_access(next);
+    host_path_ns = 0.0;
+
+    // a replayed access would be acknowledged within one crossing after the reset
+    repeat (24) @(posedge clk_reg);
+
+    if (!transfer.acked) begin
+      fail($sformatf("%s: LOG_DATA_BASE write not acknowledged", where));
+      return;
+    end
+    expected = complete_at_reset(transfer, where) ? 32'h0 : HOST_PATH_DATA_BASE;
+    reg_read_word(REG_LOG_DATA_BASE, value);
+    if (value != expected)
+      fail($sformatf("%s: LOG_DATA_BASE reads %h, expected %h with reg_ack rising %0.3f ns after the fall", where,
+                     value, expected, transfer.rise_time - core_fall_time));
+
+    if (follow) begin
+      if (!next.acked)
+        fail($sformatf("%s: LOG_HDR_BASE write not acknowledged", where));
+      else if (next.rises != 1)
+        fail($sformatf("%s: reg_ack rose %0d times for the LOG_HDR_BASE write", where, next.rises));
+      else if (next.rise_time <= core_rise_time)
+        fail($sformatf("%s: LOG_HDR_BASE write acknowledged %0.3f ns after the fall, before the reset ended",
+                       where, next.rise_time - core_fall_time));
+    end
+    expected = follow ? HOST_PATH_HDR_BASE : 32'h0;
+    reg_read_word(REG_LOG_HDR_BASE, value);
+    if (value != expected)
+      fail($sformatf("%s: LOG_HDR_BASE reads %h, expected %h", where, value, expected));
+  endtask
+
+  // from just ahead of the edge to just after the host's sample
+  function automatic real host_path_lead(real path_ns, int point);
+    case (point)
+      0:       return 0.020;
+      1:       return 0.195;
+      2:       return 0.75 * path_ns;
+      default: return path_ns - 0.010;
+    endcase
+  endfunction
+
+  task automatic reset_in_host_paths();
+    real paths[3] = '{0.407, 0.9, 1.5};
+
+    foreach (paths[i]) begin
+      host_path_falls = 0;
+      for (int point = 0; point < 4; point++) begin
+        reset_in_host_path(paths[i], host_path_lead(paths[i], point), 1'b0);
+        reset_in_host_path(paths[i], host_path_lead(paths[i], point), 1'b1);
+      end
+      $display("resets: host path %0.3f ns, %0d core resets inside it ahead of the edge that takes reg_ack",
+               paths[i], host_path_falls);
+    end
+  endtask
+
   task automatic reset_crossings();
     crossing_kind_e kinds[4] = '{CROSS_DATA_BASE, CROSS_CONTROL, CROSS_ID, CROSS_REGION_CMD};
     int lengths[2] = '{16, 40};
@@ -2552,7 +2731,6 @@ module ulu_tb;
     wait (core_live && rst_core_n && rst_reg_n);
     repeat (4) @(posedge clk_reg);
     watchdog_cycles = cycle + 600000;
-    watch_ack_in_reset = 1'b1;
 
     // each access with no reset, for the length of its crossing
     foreach (kinds[i]) begin
@@ -2567,19 +2745,23 @@ module ulu_tb;
       wait_core_release();
     end
 
+    reset_in_host_paths();
+
     foreach (lengths[j])
       foreach (kinds[i]) begin
-        crossing_ack_first = 0;
-        crossing_fall_first = 0;
+        crossing_before = 0;
+        crossing_during = 0;
+        crossing_after = 0;
+        crossing_last_edge = 0;
         for (int offset = 1; offset <= crossing_spans[i] + 8; offset++)
           reset_in_crossing(kinds[i], offset, lengths[j]);
-        $display("resets: %s, %0d-cycle reset: acknowledged first %0d times, reset first %0d times",
-                 crossing_name(kinds[i]), lengths[j], crossing_ack_first, crossing_fall_first);
-        if (crossing_ack_first == 0 || crossing_fall_first == 0)
+        $display("resets: %s, %0d-cycle reset: reg_ack rose before the fall %0d times, at edges 1 to %0d after it %0d times, after the reset %0d times",
+                 crossing_name(kinds[i]), lengths[j], crossing_before, crossing_last_edge, crossing_during,
+                 crossing_after);
+        if (crossing_before + crossing_during == 0 || crossing_after == 0)
           fail($sformatf("bench: the resets of the %s sweep did not fall on both sides of reg_ack",
                          crossing_name(kinds[i])));
       end
-    watch_ack_in_reset = 1'b0;
     credit_locked = 1'b0;
     core_reset_length = 16;
   endtask
@@ -2589,7 +2771,6 @@ module ulu_tb;
     reg_transfer probe;
     bit [31:0] value;
     longint sweep_end;
-    realtime fall_time;
 
     reset_crossings();
     bring_up(16);
@@ -2705,7 +2886,6 @@ module ulu_tb;
       core_reset_request = 16;
       while (core_reset_request != 0)
         @(posedge clk_core);
-      fall_time = $realtime;
       wait_core_release();
       wait_access(transfer);
       if (!transfer.acked)
@@ -2714,13 +2894,13 @@ module ulu_tb;
         fail($sformatf("ID read cut by a core reset at offset %0d gave %h", offset, transfer.rdata));
       else if (is_write) begin
         reg_read_word(REG_HDR_IDLE_CYCLES, value);
-        if (transfer.ack_time - reg_period_ns / 2.0 < fall_time && value != 32)
-          fail($sformatf("write done before a core reset at offset %0d survived it (%0d)", offset, value));
-        else if (transfer.ack_time > fall_time + 5 * reg_period_ns && value != written)
-          fail($sformatf("write reissued after a core reset at offset %0d reads %0d, expected %0d", offset, value,
+        if (complete_at_reset(transfer, $sformatf("HDR_IDLE_CYCLES write, core reset at offset %0d", offset))) begin
+          if (value != 32)
+            fail($sformatf("write acknowledged before a core reset at offset %0d survived it (%0d)", offset, value));
+        end
+        else if (value != written)
+          fail($sformatf("write carried out after a core reset at offset %0d reads %0d, expected %0d", offset, value,
                          written));
-        else if (value != 32 && value != written)
-          fail($sformatf("write cut by a core reset at offset %0d reads %0d", offset, value));
       end
     end
     clear_status(STATUS_CORE_RESET);

@@ -247,6 +247,9 @@ package ulu_tb_pkg;
     longint ack_reg_cycle;
     realtime issue_time;
     realtime ack_time;
+    int rises;
+    realtime rise_time;
+    longint rise_edges;
   endclass
 
   class ulu_model;
