@@ -225,6 +225,58 @@ dict for {name pin} $port_clock_pins {
   dict set arrivals $name [get_property $pin arrival_max_rise]
 }
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+# A clock gate whose enable comes from an input port and misses the repair's
+# margin gets a buffer in front of its clock pin, if its port registers have
+# room for it below the late limit. The enable's budget counts from the port
+# registers' mean, while the gate is clocked early by the depth of its own
+# subtree: a write-data gate whose subtree the tree builder made a level
+# deeper than the others missed its enable from mc_wr_ready by 18 ps on the
+# extraction. The buffer gives the enable its delay, about 20 ps.
+set gate_arrivals {}
+dict for {name arrival} $arrivals {
+  dict set gate_arrivals [string map {\\ {}} $name] $arrival
+}
+set gates_delayed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set enable [get_pins [list [$gate getName]/ENA]]
+  set enable_path [lindex [find_timing_paths -path_delay max -to $enable -group_path_count 1] 0]
+  if {$enable_path eq "" || [get_full_name [lindex [[$enable_path path] pins] end]] ni $port_data_inputs
+      || [get_property $enable slack_max] >= $::env(SETUP_SLACK_MARGIN)} {
+    continue
+  }
+  set offsets {}
+  foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $gate_arrivals $pin_name]} {
+        lappend offsets [expr {[dict get $gate_arrivals $pin_name] - $port_mean}]
+      }
+    }
+  }
+  if {[llength $offsets] > 0 && [tcl::mathfunc::max {*}$offsets] + 20 > $::env(PORT_LATE_LIMIT)} {
+    puts [format "clock tree: gate %s enable %.1f ps, port registers up to %+.1f ps off the mean, kept" \
+      [$gate getName] [get_property $enable slack_max] [tcl::mathfunc::max {*}$offsets]]
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [list [$gate getName]/CLK]] \
+    -buffer_name gate_clock_delay_$gates_delayed -net_name gate_clock_delay_$gates_delayed
+  puts [format "clock tree: gate %s enable %.1f ps, %d port registers up to %+.1f ps off the mean, delayed" \
+    [$gate getName] [get_property $enable slack_max] [llength $offsets] \
+    [expr {[llength $offsets] ? [tcl::mathfunc::max {*}$offsets] : 0}]]
+  incr gates_delayed
+}
+puts "clock tree: $gates_delayed clock gates delayed for their enables"
+if {$gates_delayed > 0} {
+  estimate_parasitics -placement
+  dict for {name pin} $port_clock_pins {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+}
+
 set delayed 0
 dict for {name arrival} $arrivals {
   if {$arrival < $port_mean - $::env(PORT_EARLY_LIMIT)} {
@@ -308,6 +360,87 @@ repair_clock_nets
 detailed_placement
 read_constraints
 
+# A macro whose read paths still miss once setup is repaired is tapped
+# further up its tree, to the level at which its read paths and its inputs
+# (the gate enable included) come nearest an equal slack, while the inputs
+# keep the repair's margin. The first taps go by the unrepaired inputs, which
+# the repair then gains 30 ps or more on, so a macro in a deep branch of the
+# tree kept a clock over 100 ps behind the registers that its read data
+# reaches, and its inputs took hold buffers against that late clock.
+repair_timing_helper -setup
+set read_moved 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name gate_name
+  set inst [$block findInst $inst_name]
+  set buffer [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+  set clock_input A
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    set clock_input CLK
+  }
+  set prefix [expr {$pin eq "clk" ? "" : [string index $pin 0]}]
+  set reads [expr {$pin ne "wclk"}]
+  set setup inf
+  set read inf
+  foreach sta_pin [get_pins -of_objects [get_cells [list $inst_name]]] {
+    set name [get_property $sta_pin lib_pin_name]
+    if {$name in {clk rclk wclk}} {
+      continue
+    }
+    if {[get_property $sta_pin direction] eq "input"} {
+      if {[string match $prefix* $name]} {
+        set setup [expr {min($setup, [get_property $sta_pin slack_max])}]
+      }
+    } elseif {$reads} {
+      set read [expr {min($read, [get_property $sta_pin slack_max])}]
+    }
+  }
+  if {$gate_name ne ""} {
+    set setup [expr {min($setup, [get_property [get_pins [list $gate_name/ENA]] slack_max])}]
+  }
+  if {$read >= $::env(SETUP_SLACK_MARGIN) || $read >= $setup} {
+    continue
+  }
+  set taps [list [[$buffer findITerm $clock_input] getNet]]
+  while 1 {
+    set driver [[lindex $taps end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match clkbuf* [[$upper_driver getInst] getName]]} {
+      break
+    }
+    lappend taps $upper
+  }
+  set late [tap_arrival [lindex $taps 0] max]
+  set chosen 0
+  set chosen_worst $read
+  for {set level 1} {$level < [llength $taps]} {incr level} {
+    set gain [expr {$late - [tap_arrival [lindex $taps $level] max]}]
+    if {$setup - $gain < $::env(SETUP_SLACK_MARGIN)} {
+      break
+    }
+    set worst [expr {min($read + $gain, $setup - $gain)}]
+    if {$worst <= $chosen_worst} {
+      break
+    }
+    set chosen $level
+    set chosen_worst $worst
+  }
+  if {$chosen > 0} {
+    [$buffer findITerm $clock_input] disconnect
+    [$buffer findITerm $clock_input] connect [lindex $taps $chosen]
+    incr read_moved
+  }
+  puts [format "clock tree: %s/%s read %.1f inputs %.1f ps after setup repair, tap %d of %d levels up (%s)" \
+    $inst_name $pin $read $setup $chosen [expr {[llength $taps] - 1}] [[lindex $taps $chosen] getName]]
+}
+puts "clock tree: $read_moved macro clock pins tapped earlier for their read paths"
+repair_clock_nets
+read_constraints
+
 # The kit's hold buffers (HB*xp67) give a hold chain more delay for its area
 # than BUFx2, so this repair, which inserts most of the hold buffers, may use
 # them. They stay out of every other step with the kit's other cells under
@@ -329,6 +462,13 @@ foreach sink $::macro_sinks {
   if {[regexp {hdr|header} [get_full_name [$sink instance]]]} {
     lappend header_sinks $sink
   }
+}
+# The header SRAMs' address registers stand in the same row, fed from the
+# record unit over a similar distance, and the extraction read their hold
+# 26 ps and more worse than the flow's last estimate, so they carry the
+# allowance too.
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet u_buffers.u_sched.hdr_addr*] -filter "lib_pin_name == CLK"] {
+  lappend header_sinks $pin
 }
 unset_clock_uncertainty -hold $::macro_sinks
 set_clock_uncertainty -hold $::env(SRAM_ROUTE_HOLD_UNCERTAINTY) $header_sinks
