@@ -258,9 +258,16 @@ puts $report "setup swaps $setup_swaps in $round rounds"
 # A register still under the setup margin whose data path has no faster cell
 # left gets a later clock, a slower threshold on the nearest clock buffer
 # above it that has one, or else its path's launching register or macro an
-# earlier one. A buffer clocks its neighbours too, so the swap is taken back
-# unless the worst setup slack rises, and if it takes the worst hold slack
-# down under the hold margin. Port registers are left to the port-skew step.
+# earlier one. A clock gate whose enable misses gets a faster threshold on
+# the gate itself first, whose enable setup time is about 7 ps shorter at SS
+# in SLVT than in LVT. A buffer or gate clocks its neighbours too, so the swap
+# is taken back unless the worst setup slack rises, if it takes the worst hold
+# slack down under the hold margin, and if it widens the port registers'
+# spread. Port registers are left to the port-skew step.
+proc port_spread {pins} {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
 set skew_setup_swaps 0
 set clock_tried {}
 for {set round 0} {$round < 10} {incr round} {
@@ -272,12 +279,15 @@ for {set round 0} {$round < 10} {incr round} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
                       -slack_max 0] {
     set end_inst [[$path_end pin] instance]
-    if {$end_inst eq "NULL" || ![regexp {^(SDF|DFF)} [get_property $end_inst ref_name]]} {
+    if {$end_inst eq "NULL" || ![regexp {^(SDF|DFF|ICG)} [get_property $end_inst ref_name]]} {
       continue
     }
     set clock_pin [get_pins -of_objects $end_inst -filter "lib_pin_name == CLK"]
     # the capture clock later, or else the launch clock earlier
     set candidates {}
+    if {[string match ICG* [get_property $end_inst ref_name]]} {
+      lappend candidates [get_full_name $end_inst] faster
+    }
     if {![dict exists $port_clock_pins [get_full_name $clock_pin]]} {
       foreach name [clock_buffers $clock_pin] {
         lappend candidates $name slower
@@ -302,13 +312,16 @@ for {set round 0} {$round < 10} {incr round} {
       dict set clock_tried $name 1
       set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      set spread_before [port_spread $clock_pins]
       replace_cell $inst $slower
       set setup_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set hold_swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      if {$setup_swapped <= $setup_before || ($hold_swapped < $hold_before && $hold_swapped < $::env(ECO_HOLD_MARGIN))} {
+      set spread_swapped [port_spread $clock_pins]
+      if {$setup_swapped <= $setup_before || ($hold_swapped < $hold_before && $hold_swapped < $::env(ECO_HOLD_MARGIN))
+          || $spread_swapped > $spread_before + 0.05} {
         replace_cell $inst $master
       } else {
-        puts $report [format "setup by clock %s: clock buffer %s %s -> %s, worst setup %.2f -> %.2f ps" \
+        puts $report [format "setup by clock %s: %s %s -> %s, worst setup %.2f -> %.2f ps" \
           [get_full_name $clock_pin] $name $master $slower $setup_before $setup_swapped]
         incr skew_setup_swaps
         incr changed
@@ -440,6 +453,73 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 puts $report "hold swaps $hold_swaps in $round rounds"
+
+# A register still under the hold margin whose data path has no slower cell
+# left gets an earlier clock, a faster threshold on the nearest clock buffer
+# above it that has one, or else its path's launching register a later one.
+# The swap is taken back unless the worst hold slack rises, if it takes the
+# worst setup slack down under the setup margin, and if it widens the port
+# registers' spread. Port registers are left to the port-skew step.
+set skew_hold_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ECO_HOLD_MARGIN)} {
+    break
+  }
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    set end_inst [[$path_end pin] instance]
+    if {$end_inst eq "NULL" || ![regexp {^(SDF|DFF)} [get_property $end_inst ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $end_inst -filter "lib_pin_name == CLK"]
+    set candidates {}
+    if {![dict exists $port_clock_pins [get_full_name $clock_pin]]} {
+      foreach name [clock_buffers $clock_pin] {
+        lappend candidates $name faster
+      }
+    }
+    set start_inst [[lindex [[$path_end path] pins] 0] instance]
+    if {$start_inst ne "NULL"} {
+      set start_clock [get_pins -quiet -of_objects $start_inst -filter "lib_pin_name == CLK"]
+      if {[llength $start_clock] == 1 && ![dict exists $port_clock_pins [get_full_name $start_clock]]} {
+        foreach name [clock_buffers $start_clock] {
+          lappend candidates $name slower
+        }
+      }
+    }
+    foreach {name way} $candidates {
+      set inst [get_cells [list $name]]
+      set master [get_property $inst ref_name]
+      set other [expr {$way eq "faster" ? [faster_master $master] : [slower_master $master]}]
+      if {$other eq "" || [dict exists $clock_tried $name]} {
+        continue
+      }
+      dict set clock_tried $name 1
+      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      set spread_before [port_spread $clock_pins]
+      replace_cell $inst $other
+      set setup_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      set spread_swapped [port_spread $clock_pins]
+      if {$hold_swapped <= $hold_before || ($setup_swapped < $setup_before && $setup_swapped < $::env(ECO_SETUP_MARGIN))
+          || $spread_swapped > $spread_before + 0.05} {
+        replace_cell $inst $master
+      } else {
+        puts $report [format "hold by clock %s: %s %s -> %s, worst hold %.2f -> %.2f ps" \
+          [get_full_name $clock_pin] $name $master $other $hold_before $hold_swapped]
+        incr skew_hold_swaps
+        incr changed
+      }
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts $report "hold swaps on clock buffers $skew_hold_swaps"
 
 # every change must be a swap of threshold voltage on the same cell
 set swaps 0
