@@ -9,6 +9,12 @@ ROUTER_VERSION = $(shell $(ROUTER) -version | head -1)
 # synthesis: top, netlist, constraints, sources, defines
 synthesize = SYNTH_DEFINES='$(5)' $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4)
 
+# the line of a synthesis log that sums up cells, area and the clock estimate
+synthesis_summary = grep -h "FLOW-040" $(1)
+
+# the router's note of the violations that its own count leaves out
+ROUTER_UNCOUNTED_DRC := DRT-9916
+
 # a script in a session of the router, which alone reads its own databases
 router_session = $(ROUTER) -no_init -exit -threads 8
 
