@@ -80,7 +80,7 @@ synth:
 	  rm -f $(RESULTS)/1_synth.odb && \
 	  echo "synth: $(SYNTHESIS) on $(words $(RTL_FILES)) files" && \
 	  $(call synthesize,$(TOP),$(NETLIST),constraints/func.sdc,$(RTL_FILES),$(RTL_DEFINES)) > $(SYNTH_DIR)/$(TOP).log 2>&1 && \
-	  grep -h "FLOW-040" $(SYNTH_DIR)/$(TOP).log && \
+	  $(call synthesis_summary,$(SYNTH_DIR)/$(TOP).log) && \
 	  mkdir -p $(RESULTS) && \
 	  cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
 	  $(FLOW_MAKE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc synth && \

@@ -81,7 +81,7 @@ def waiver(rows, check, item):
 
 
 # router DRC
-def check_drc(reports, logs):
+def check_drc(reports, logs, uncounted_code):
     path = os.path.join(reports, "5_route_drc.rpt")
     listed = 0
     for number, line in enumerate(read_lines(path), 1):
@@ -100,7 +100,7 @@ def check_drc(reports, logs):
             if match is None:
                 raise Unreadable(f"cannot read line {number} of 5_2_route.log: {line.strip()!r}")
             counted = int(match.group(1))
-        elif "DRT-9916" in line:
+        elif uncounted_code in line:
             match = re.search(r"\] (\d+) violation\(s\)", line)
             if match is None:
                 raise Unreadable(f"cannot read line {number} of 5_2_route.log: {line.strip()!r}")
@@ -470,6 +470,8 @@ def check_supply(logs, supplies):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--flow", default="build/flow", help="the flow's work folder")
+    parser.add_argument("--uncounted-code", required=True,
+                        help="message code of the router's line that counts violations left out of its total")
     parser.add_argument("--reports", help="default: FLOW/reports/asap7/leduc_ulu/base")
     parser.add_argument("--logs", help="default: FLOW/logs/asap7/leduc_ulu/base")
     parser.add_argument("--def", dest="def_file", help="default: FLOW/db/6_final.def")
@@ -525,7 +527,7 @@ def main():
     except (Unreadable, OSError, ValueError) as error:
         components, nets, def_error = {}, None, error
 
-    run("routing", "drc", check_drc, reports, logs)
+    run("routing", "drc", check_drc, reports, logs, arguments.uncounted_code)
     run("slack", "setup", check_setup_slack, eco_report)
     run("slack", "hold", check_hold_slack, eco_report)
     run("constrained", "endpoints", finish, check_constrained, sections, finish_lines, logs, finish_path,

@@ -111,11 +111,11 @@ FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(TOP)/base
 FLOW_LOGS := $(BUILD)/flow/logs/asap7/$(TOP)/base
 
 check-flow:
-	@python3 scripts/check_flow.py --flow $(BUILD)/flow
+	@python3 scripts/check_flow.py --flow $(BUILD)/flow --uncounted-code $(ROUTER_UNCOUNTED_DRC)
 
 # each edited copy must fail on its own item
 FLOW_SELFTEST := $(CHECKS)/selftest/flow
-expect_flow_fail = python3 scripts/check_flow.py --flow $(BUILD)/flow $(3) > $(FLOW_SELFTEST)/$(1).log 2>&1; status=$$?; \
+expect_flow_fail = python3 scripts/check_flow.py --flow $(BUILD)/flow --uncounted-code $(ROUTER_UNCOUNTED_DRC) $(3) > $(FLOW_SELFTEST)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -E '^FAIL $(2) .*$(4)' $(FLOW_SELFTEST)/$(1).log > /dev/null; then \
 	  echo "$(1): failed as it should ($$(grep '^FAIL $(2) ' $(FLOW_SELFTEST)/$(1).log))"; \
 	else echo "$(1): $(2) did not fail on '$(4)' (exit $$status)"; failed=1; fi
@@ -127,6 +127,9 @@ check-flow-selftest:
 	cp -r $(FLOW_LOGS) $(FLOW_SELFTEST)/route_log; \
 	tac $(FLOW_LOGS)/5_2_route.log | sed '0,/Number of violations = 0\./s//Number of violations = 3./' | tac > $(FLOW_SELFTEST)/route_log/5_2_route.log; \
 	$(call expect_flow_fail,route_log_count,routing:drc,--logs $(FLOW_SELFTEST)/route_log,3 at the last iteration); \
+	cp -r $(FLOW_LOGS) $(FLOW_SELFTEST)/uncounted_log; \
+	sed '/Complete detail routing/i [WARNING $(ROUTER_UNCOUNTED_DRC)] 2 violation(s) planted' $(FLOW_LOGS)/5_2_route.log > $(FLOW_SELFTEST)/uncounted_log/5_2_route.log; \
+	$(call expect_flow_fail,route_log_uncounted,routing:drc,--logs $(FLOW_SELFTEST)/uncounted_log,2 left out); \
 	cp -r $(FLOW_LOGS) $(FLOW_SELFTEST)/supply_log; \
 	sed '/All shapes on net VSS are connected/d' $(FLOW_LOGS)/6_report.log > $(FLOW_SELFTEST)/supply_log/6_report.log; \
 	$(call expect_flow_fail,supply_unreported,grid:supply,--logs $(FLOW_SELFTEST)/supply_log,no report of VSS); \

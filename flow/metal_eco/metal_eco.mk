@@ -54,7 +54,7 @@ resynth:
 	$(call stage,resynth,none,design.json $(RESYNTH_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,synthesis,$(RESYNTH), \
 	  mkdir -p $(RESYNTH_DIR) && \
 	  $(call synthesize,$(TOP),$(RESYNTH),constraints/func.sdc,$(RESYNTH_FILES),$(RESYNTH_DEFINES)) > $(RESYNTH_DIR)/$(TOP).log 2>&1 && \
-	  grep -h "FLOW-040" $(RESYNTH_DIR)/$(TOP).log)
+	  $(call synthesis_summary,$(RESYNTH_DIR)/$(TOP).log))
 
 metal_eco_env = LEF_FILES='$(METAL_ECO_LEFS)' ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
