@@ -217,5 +217,9 @@ Each row is a case worked through the specification that failed, with the change
      - log_full run (600 rejections in bursts, then 200 writes after ``LOG_RECLAIM`` moves, 1,200 rejections in all), fails on release 1.2's RTL
    * - A register access whose acknowledge the core had raised when ``rst_core_n`` fell was acknowledged during or just after the reset, and its write was lost, because the acknowledge synchronizer had caught the short level before the core reset cleared it (k = 14 to 30 core cycles after the request, 16-cycle reset).
      - high
-     - The front end samples ``rst_core_n`` through its own synchronizer and keeps an access open until the sample at the edge at which the host takes ``reg_ack`` has reached it. ``reg_ack`` is masked by that synchronizer and by the port. An access that a reset met is issued again after the reset and acknowledged once.
-     - resets run, first phase: every core cycle of the crossing, 16- and 40-cycle resets, for ``LOG_DATA_BASE``, ``CONTROL``, ``ID`` and ``REGION_CMD``; fails on release 1.2's RTL
+     - The front end samples ``rst_core_n`` through its own synchronizer and raises the ``reg_ack`` register only while that sample is high. An access so acknowledged is complete. ``reg_ack`` can still rise at the first three ``clk_reg`` edges after ``rst_core_n`` falls, and the interface states that the reset then clears what the access wrote. An access that the synchronized reset meets first is issued again after the reset and acknowledged once.
+     - resets run, crossing sweep: every core cycle of the crossing, 16- and 40-cycle resets, for ``LOG_DATA_BASE``, ``CONTROL``, ``ID`` and ``REGION_CMD``; fails on release 1.2's RTL
+   * - With ``reg_ack`` masked by the ``rst_core_n`` port (release 1.3), a fall inside the host's path delay before the edge at which the host takes ``reg_ack`` let the host take the acknowledge while the front end, from its synchronizer's sample at that edge, issued the access again. The second acknowledge was taken for the host's next access, which the front end had dropped, so an acknowledged write was never carried out.
+     - high
+     - ``reg_ack`` is a ``clk_reg`` register again, and no path runs from ``rst_core_n`` to an output. Whether an access is complete is decided once, when that register is raised, from the synchronized reset, and a request in the cycle after ``reg_ack`` is always taken.
+     - resets run, host-path phase (host paths of 0.407, 0.9 and 1.5 ns, falls inside the path, with and without a next access); fails on release 1.3's RTL

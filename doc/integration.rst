@@ -100,26 +100,26 @@ Clocks
 
 ``clk_core`` must be 1.4 GHz (714 ps), derived from the memory PHY's PLL at half the DRAM clock. It enters on the east edge on M6 at y = 194.896 um, just below the keep-out that holds the PLL. ``clk_reg`` is any clock up to 250 MHz with no phase relation to ``clk_core``, and enters on the south edge on M5 at x = 127.644 um. ``clk_reg`` may stop between accesses, from the edge at which the host takes ``reg_ack``. Every register is clocked on the rising edge. In scan shift both clocks are driven by the tester at up to 100 MHz.
 
-The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the layout built at commit 7a42f14, which sign-off run 94 judged. The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+The insertion delay from each clock pin to the register clock pins is given below at each corner, measured in one ``sta`` session per corner on the ECO netlist and SPEF, with that corner's libraries, ``constraints/func.sdc`` (5% OCV, 10% on the macros) and propagated clocks. The minimum is the earliest early arrival and the maximum the latest late arrival, as ``scripts/clock_tree.tcl`` (``make check-clock-tree``) reports them. The mean is the flops' mean of early and late arrival that the sign-off's ``mean_clock_arrival`` gives, and the port budgets count from it. The spread is the flops' maximum less their minimum. Macros are given apart, because their clock pins are tapped above the leaves, earlier than the flops; since release 1.1 each macro's clock passes its own clock gate and then its pin buffer, and the macro column includes both. ``make check-clock-tree`` runs ``clk_core`` at SS and FF; the TT row and the ``clk_reg`` rows come from the same script with ``CLOCK_TREE_CORNER`` and ``CLOCK_TREE_CLOCK`` set. All rows are of the layout built at commit fc71e96, which sign-off run 104 judged. The Liberty views carry the same clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ========  ======  ========================  ==========  =============
 Clock     Corner  Flops min / mean / max    Flop        Macros min /
                   (ps)                      spread      max (ps)
 ========  ======  ========================  ==========  =============
-clk_core  SS      385.0 / 494.1 / 626.6     241.6       334.5 / 570.7
-clk_core  TT      278.6 / 356.7 / 439.0     160.4       248.7 / 417.2
-clk_core  FF      214.3 / 278.4 / 332.3     118.0       195.1 / 330.3
-clk_reg   SS      156.5 / 184.9 / 187.9     31.4        none
-clk_reg   TT      108.2 / 127.3 / 129.2     21.0        none
-clk_reg   FF      79.2 / 95.0 / 98.4        19.2        none
+clk_core  SS      391.2 / 517.6 / 641.3     250.2       286.3 / 567.1
+clk_core  TT      277.7 / 377.3 / 471.2     193.5       216.7 / 412.1
+clk_core  FF      212.8 / 296.9 / 371.1     158.3       177.5 / 333.3
+clk_reg   SS      220.8 / 259.6 / 263.5     42.7        none
+clk_reg   TT      162.1 / 190.3 / 193.5     31.4        none
+clk_reg   FF      128.1 / 150.3 / 153.0     25.0        none
 ========  ======  ========================  ==========  =============
 
-``clk_core`` clocks 19,489 flops, spare flops among them, and the 35 macros, and ``clk_reg`` the 137 flops of the register front end, spares among them. The 1,129 ``clk_core`` port registers lie within 400.1 and 526.4 ps at SS (mean 482.0 ps), because the tree stage moves the leaf buffers of late port registers higher up the tree and gives early ones a buffer of their own.
+``clk_core`` clocks 19,489 flops, spare flops among them, and the 35 macros, and ``clk_reg`` the 136 flops of the register front end, spares among them. The 1,129 ``clk_core`` port registers of the data ports lie within 418.5 and 535.8 ps at SS (mean 524.0 ps); the sign-off, which counts the scan chains' ends too, reads every one of its 1,150 within 28.6 ps of their mean. The tree stage moves the leaf buffers of late port registers higher up the tree and gives early ones a buffer of their own. A clock gate whose enable comes from an input port and misses the margin is given a buffer in front of its clock pin instead, which delays its registers with it.
 
 Port budgets
 ------------
 
-Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (494.1 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean. The SDC views (``leduc_ulu_func_SS.sdc`` and the others, one for each mode and corner) need no other script: every input and output delay names, with ``-reference_pin``, the clock pin of the register whose arrival at that corner lies nearest the mean, the register that the sign-off's timing uses. A view therefore gives the signed-off port slacks only with its own corner's libraries and the block's SPEF, and read without them its budgets would count from another edge. ``make views`` reads each view alone on the layout and fails if any port's setup or hold slack differs from the one that the constraints give.
+Every port is registered inside the block, and no path runs from an input to an output. The chip may use the time below outside the block. Each budget counts from the rising edge of its clock at the block's mean register clock arrival at the corner being timed, which is the edge at the clock pin plus the mean flop insertion delay above (517.6 ps for ``clk_core`` at SS). The SDC takes that edge from the register whose arrival is nearest the mean. The SDC views (``leduc_ulu_func_SS.sdc`` and the others, one for each mode and corner) need no other script: every input and output delay names, with ``-reference_pin``, the clock pin of the register whose arrival at that corner lies nearest the mean, the register that the sign-off's timing uses. A view therefore gives the signed-off port slacks only with its own corner's libraries and the block's SPEF, and read without them its budgets would count from another edge. ``make views`` reads each view alone on the layout and fails if any port's setup or hold slack differs from the one that the constraints give.
 
 ==============================================  ========  ================  ================
 Ports                                           Clock     Input, max (ps)   Output, max (ps)
@@ -131,7 +131,7 @@ Ports                                           Clock     Input, max (ps)   Outp
 every port in scan shift                        its own   2000              2000
 ==============================================  ========  ================  ================
 
-The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.3 layout (sign-off run 94) the views of ``make views`` are within 2.02 ps of flat timing on the same 18 arcs (``make view-arcs``), the largest on the hold arc of ``reg_wdata[0]`` at SS.
+The Liberty views' arcs carry no derate, so the chip's timing must apply its own 5% derates to the block: without them the compared clock-to-output arcs of the release layout read 23 to 34 ps early at SS and 14 to 19 ps at FF (run record Hand-off views, section Port arcs). There, the views' arcs agree with flat timing of the same layout within 0.7 ps, except the hold arc of ``mc_wr_ready``, which the view gives up to 5.6 ps more pessimistically. On the release 1.4 layout (sign-off run 104) the views of ``make views`` are within 0.72 ps of flat timing on the same 18 arcs (``make view-arcs``), the largest on the clock-to-output arc of ``mc_wr_data[5]`` at SS.
 
 An input budget is the latest arrival after the edge that the block accepts, and an output budget is the part of the period before the next edge that the chip keeps for itself. For hold, an input may change at the edge and an output is held until the edge (minimum delays of 0 on both sides). Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget.
 
@@ -181,17 +181,17 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out``
 Power and IR drop
 -----------------
 
-The figures below are those of sign-off run 94 on the layout of release 1.3 (commit 7a42f14). Release 1.2's base layout read 85.6 mW and 1.51%, release 1.1 85.9 mW and 1.26%, release 1.0 241.2 mW and 1.57%.
+The figures below are those of sign-off run 104 on the layout of release 1.4 (commit fc71e96). Release 1.3 read 86.2 mW and 1.23%, release 1.2's base layout 85.6 mW and 1.51%, release 1.1 85.9 mW and 1.26%, release 1.0 241.2 mW and 1.57%.
 
 ===========================================  ==========================================
 Figure                                       Value
 ===========================================  ==========================================
-Power at 1.4 GHz, workload bench, typical    86.2 mW
-of which the macros                          61.7 mW (47.6 mW of it the fixed per-macro figures)
+Power at 1.4 GHz, workload bench, typical    86.3 mW
+of which the macros                          61.6 mW (47.6 mW of it the fixed per-macro figures)
 of which the clock tree                      7.8 mW
-Static IR drop of the block, each rail       0.98% on VDD, 1.23% on VSS (8.6 mV)
+Static IR drop of the block, each rail       1.52% on VDD (10.6 mV), 0.91% on VSS
 Limit per rail                               3% (21 mV)
-Left for the chip's grid                     1.77% (12.4 mV) per rail
+Left for the chip's grid                     1.48% (10.4 mV) per rail
 ===========================================  ==========================================
 
 Every macro clock pin and most wide registers are behind clock gates, so the power follows the traffic. Each macro draws its clock energy only on the edges that access it, and the figure above holds for the workload run's traffic. A workload that accesses the log and header SRAMs on more cycles draws up to about 3.9 mW more for each 256x128 SRAM and 7.7 mW more for each register file that runs on every edge.
@@ -204,7 +204,7 @@ Estimates
 The SRAM and register-file macros have a typical-only timing view, which sign-off derates by 10% at every corner instead of 5%. The following figures rest on those views and are estimates:
 
 * the insertion delay to the macros' clock pins (the macro column above),
-* the block's own setup margin at 1.4 GHz (+12.4 ps at SS in sign-off run 94, from ``scan_in[13]`` into a write-data register's scan input, and +1.7 ps of hold at FF), and with it the ``minimum_period`` in the SS Liberty view: 678.3 ps for ``clk_core`` and 685.0 ps for ``clk_reg`` in the views built for run 94 (``make views``),
+* the block's own setup margin at 1.4 GHz (+7.4 ps at SS in sign-off run 104, from header SRAM 3's read data into a beat register of the write port, and +2.9 ps of hold at FF, into a log SRAM's address), and with it the ``minimum_period`` in the SS Liberty view: 706.9 ps for ``clk_core`` and 717.6 ps for ``clk_reg`` in the views built for run 104 (``make views``),
 * the macros' share of the power and of the IR drop, which takes the macro power from their Liberty and from the specification's per-macro figures.
 
 Layout rule check

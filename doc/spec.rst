@@ -276,12 +276,12 @@ Resets. Each unit takes its own registered copy of the synchronized core reset, 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. Three RTL changes were made after the freeze. The first, in the header ring's ready pipeline, was for the failing throughput goal (see Media latency). The second gates the macro clocks and the wide enable registers (see Clocks, resets and modes), for the power report of the release layout, which put 148.6 of its 193.6 mW of Liberty power in macros clocked on every edge and 24.6 mW in flops that mostly recirculated. It takes synthesis from 78,238 to 58,590 cells and leaves the outline as it is. The third writes the reset bypasses as kept AND terms (see Clocks, resets and modes), for the sign-off's crossing check, which failed on the form that synthesis had given the core reset's bypass. The placed release 1.1 block holds 78,708 cells, of which hold buffers are about 7,200 and the clock tree about 3,450. Release 1.2 added ENTRIES_PEAK, and release 1.3 the two mends of the register crossing and of the rejected write's data slot (see Clocks, resets and modes, and Ingress); the placed release 1.3 block holds 81,039 cells in 13,228 um2, 919 of them spares and ties.
+The RTL is frozen at commit 6d0c1a5 with ``TRACKER_DEPTH`` at 32. From here an RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it: a die of 367.74 x 245.16 um with a core of 365.58 x 243.00 um and a northeast keep-out of 49.03 x 49.14 um, computed at 61.2% utilization (59.6% of the whole core) from the 77,876 synthesized cells (11,354 um2) and the 41,575 um2 of macros. Three RTL changes were made after the freeze. The first, in the header ring's ready pipeline, was for the failing throughput goal (see Media latency). The second gates the macro clocks and the wide enable registers (see Clocks, resets and modes), for the power report of the release layout, which put 148.6 of its 193.6 mW of Liberty power in macros clocked on every edge and 24.6 mW in flops that mostly recirculated. It takes synthesis from 78,238 to 58,590 cells and leaves the outline as it is. The third writes the reset bypasses as kept AND terms (see Clocks, resets and modes), for the sign-off's crossing check, which failed on the form that synthesis had given the core reset's bypass. The placed release 1.1 block holds 78,708 cells, of which hold buffers are about 7,200 and the clock tree about 3,450. Release 1.2 added ENTRIES_PEAK, and release 1.3 the two mends of the register crossing and of the rejected write's data slot (see Clocks, resets and modes, and Ingress); the placed release 1.3 block held 81,039 cells in 13,228 um2. Release 1.4 registers ``reg_ack`` again (see Clocks, resets and modes); its placed block holds 82,198 cells in 13,231 um2, 919 of them spares and ties.
 
 Timing ECO
 ----------
 
-The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor, swaps threshold voltages on the clock buffers of port registers whose clock arrives more than 30 ps off the port registers' mean, on the paths whose setup slack is under 10 ps and, towards a slower threshold, on the hold paths under 3 ps, and writes its own database, DEF, netlist and GDS under ``build/flow/eco``. That is the base layout, which ``signoff/leduc_ulu_base.toml`` judges; the metal-only change (below) starts from it, and its result is the layout that is handed off. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO times SS, TT and FF, and stops if any change is more than a threshold swap or if setup or hold stays under zero. The hand-off views and the project's own checks are made from the metal-only layout.
+The timing ECO is the flow's last closure stage. ``make final`` builds the routed layout, and ``make eco`` extracts it with the sign-off's extractor and swaps threshold voltages on it: on the clock buffers of port registers whose clock arrives more than 12 ps off the port registers' mean, on the paths whose setup slack is under 10 ps and, towards a slower threshold, on the hold paths under 3 ps. A path whose data cells have no threshold left gets a swap on a clock buffer or clock gate of its capture or launch register, kept only if the worst slack rises and the port registers' spread does not widen. It writes its own database, DEF, netlist and GDS under ``build/flow/eco``, the layout that is handed off, which ``signoff/leduc_ulu.toml`` judges and from which the hand-off views and the project's own checks are made. A swap keeps each cell's place, footprint and pins, so no cell moves and no wire changes. The ECO times SS, TT and FF, and stops if any change is more than a threshold swap or if setup or hold stays under zero. The metal-only stage of release 1.2 (``flow/metal_eco``, below) is outside the build and runs at commit d83a621.
 
 Spare cells
 -----------
@@ -321,7 +321,7 @@ What the spares cost is given in the run record of release 1.2.
 Metal-only changes
 ------------------
 
-A change to the function after the base layers are fixed is made in metal alone on the spares. The stage that made release 1.2's ENTRIES_PEAK change that way is kept in ``flow/metal_eco`` and runs at commit d83a621, where ``make metal-eco`` builds it on the routed, signed-off base layout (``build/flow/eco``); release 1.3 changed the base layers and was laid out anew, so the stage is not part of its build. A later change follows the same steps on this layout's spares. The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). These time the mapping at 400 ps with scaled budgets in place of the 714 ps clock, because wires between spares about double a gate's delay: at 714 ps the mapping built ENTRIES_PEAK's compare 15 gates deep, at 400 ps 11. Its flops map onto spare flops of the right clock.
+A change to the function after the base layers are fixed is made in metal alone on the spares. The stage that made release 1.2's ENTRIES_PEAK change that way is kept in ``flow/metal_eco`` and runs at commit d83a621, where ``make metal-eco`` builds it on the routed, signed-off base layout (``build/flow/eco``); releases 1.3 and 1.4 changed the base layers and were laid out anew, so the stage is not part of their build. A later change follows the same steps on this layout's spares. The new RTL is synthesized as the reference netlist (``make resynth``). The change itself is written as a patch against the base layout's nets (``flow/metal_eco/patch.sv``), and ``flow/metal_eco/points.txt`` says where each of the patch's ports is found in the base layout: the QN net of a named register, the output of a named gate, or a register's D pin. The patch is mapped onto a library of the spare masters alone, in which each cell's area is the inverse of its count in an island, so that the mapping draws on the plentiful kinds, and for delay against its own constraints (``flow/metal_eco/patch.sdc``). These time the mapping at 400 ps with scaled budgets in place of the 714 ps clock, because wires between spares about double a gate's delay: at 714 ps the mapping built ENTRIES_PEAK's compare 15 gates deep, at 400 ps 11. Its flops map onto spare flops of the right clock.
 
 Spare assignment. Each patch cell may take a free spare of its master in any island. The cells start on the spares nearest to where their connections pull them (a port sits at its base object). Annealing with a fixed seed then moves a random cell to a random spare of its master near the patch, or trades it with the patch cell that holds that spare, first for the patch's wire length alone and then for its timing, and a descent that tries every such move for each cell in turn ends it. The timing is a model of the patch at SS: the spares follow a linear fit of their Liberty tables for each arc (``flow/metal_eco/delay_model.py``), each wire is its pins' half perimeter with the kit's signal RC and an Elmore delay, and the base layout's extraction gives the rest (``flow/metal_eco/latency.tcl``): the arrival and slew of every base net that carries a port's value, the read data's arrival and required time at its flops, and the clock arrival of each spare flop, which the tree spreads over about 110 ps. The cost is each endpoint's shortfall against a 50 ps margin, the worst one's counted ten times, each net's slew above 240 ps, and a little wire. On the base layout of release 1.2 the model's arrivals at the outputs of a routed and extracted patch's cells were 4 ps early at the median, and eight in ten were within 58 ps. Where a port's value is also carried by buffers of the base layout, the model takes the copy whose value reaches the new loads first, and never the output of a hold buffer. Before the router runs, the stage prints the model's worst setup and slew, and a placement estimate (``flow/metal_eco/estimate.tcl``), whose clock arrivals come from placement and are not those of the tree.
 

@@ -69,7 +69,7 @@ Timing ECO guard
 
 ``flow/eco/repair.tcl`` records every cell's master before the repair and compares after it. A new or removed instance, or a change of master that is more than a threshold swap of the same cell (the name less its ``_L``, ``_R`` or ``_SL`` suffix, with the same width and height), is a fault, and the script then exits with an error before it writes a database. It also fails when setup or hold is under zero at any of its corners (SS, TT, FF) after the swaps. ``make check-eco-selftest`` runs the script through ``tests/eco_plant_resize.tcl``, which changes one ``INVx1_ASAP7_75t_R`` into ``INVx2_ASAP7_75t_R`` after the repair. It passes only when the ECO exits 1, names that change as a fault and writes no database.
 
-The ECO makes three kinds of swap, each on the sign-off's extraction: a clock buffer of a port register whose clock arrives more than 30 ps off the port registers' mean at SS, a cell on a setup path under 10 ps, and a cell on a hold path under 3 ps, given a slower threshold only where its output has at least 30 ps of setup slack.
+The ECO makes only threshold swaps, each on the sign-off's extraction: a clock buffer of a port register whose clock arrives more than 12 ps off the port registers' mean at SS, a cell on a setup path under 10 ps, a cell on a hold path under 3 ps, given a slower threshold only where its output has at least 30 ps of setup slack, and, where a path's data cells have no threshold left, a clock buffer or clock gate of its capture or launch register, kept only if the worst slack rises and the port registers' spread does not widen.
 
 Flow results
 ------------
@@ -143,7 +143,7 @@ The metal-only stage of release 1.2 (commit d83a621) checks each routing pass's 
 Surviving mutants
 -----------------
 
-The sign-off's mutant check of sign-off runs 55 and 60 (release 1.1 RTL, before and after the reset bypass change, which drew the same mutants) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The check of run 94 (release 1.3 RTL) caught 29 of 30 and 18 of 20. Its survivors were the free list's port-a term, the ring's group-8 free and the lookup's head-load term; the resets run no longer places its core resets where the free-list survivor had shown before. The late_persist run now opens with three wraps of the free list, which catch it, and the check of run 95 on that testbench caught 30 of 30 mutants and 18 of 20 control mutants. The two control survivors stay listed.
+The sign-off's mutant check of sign-off runs 55 and 60 (release 1.1 RTL, before and after the reset bypass change, which drew the same mutants) caught 28 of 30 mutants and 18 of 20 control mutants, and proved one more equivalent. The mutants are drawn from the RTL, so the gated registers brought new ones. The check of run 94 (release 1.3 RTL) caught 29 of 30 and 18 of 20. Its survivors were the free list's port-a term, the ring's group-8 free and the lookup's head-load term; the resets run no longer places its core resets where the free-list survivor had shown before. The late_persist run now opens with three wraps of the free list, which catch it, and the check of run 95 on that testbench caught 30 of 30 mutants and 18 of 20 control mutants. The check of run 104 (release 1.4 RTL, whose front end drew a new set) caught 29 of 30 mutants, proved one more equivalent (a clock gate's test enable held at 0), and caught 18 of 20 control mutants. Its survivors are the ring's group-30 slot clear, drawn again for the first time since release 1.2, and the two control survivors of run 94. All three stay listed.
 
 =====================================================  ===============================================================
 Mutant                                                 Outcome
@@ -155,17 +155,18 @@ term of group 6's gate enable stuck at 0               group 6 (slots 96 to 111)
                                                        whether its read-out waits for an incoming beat, so writes
                                                        72, 73, 76 and 77 reach the write port 21 cycles after their
                                                        request instead of 22, one wrap after writes that took 22
-``ulu_buffers_ring.sv`` line 177, bit 4 of group 30's  not drawn since release 1.2; not caught then: a free of log
-slot clear inverted                                    slot 964 leaves it busy, and a free of another slot of group
-                                                       30 clears slot 964. The slot map is only read for the next
-                                                       three sequence numbers, and the header window and
-                                                       record-queue limit keep every busy slot within about 260
-                                                       numbers of the next one, so the stale bit is cleared before
-                                                       it is read (an argument, not a proof)
-``ulu_buffers_ring.sv`` line 167, group 8's free       not caught (runs 94 and 95): a free in any group also clears
+``ulu_buffers_ring.sv`` line 177, bit 4 of group 30's  not caught in release 1.2 nor in run 104: slot 964's busy
+slot clear inverted                                    bit is cleared by every edge of group 30's gate except one
+                                                       that frees slot 964, so the slot never reads busy. The slot
+                                                       map is only read for the next three sequence numbers, and
+                                                       the header window and record-queue limit keep every busy
+                                                       slot within about 260 numbers of the next one, so slot 964
+                                                       is free whenever its number comes round (an argument, not
+                                                       a proof)
+``ulu_buffers_ring.sv`` line 167, group 8's free       not caught (runs 94, 95, 104): a free in any group also clears
 enable with ``slot_done_valid`` stuck at 1             the slot of group 8 with the same low bits, which by the same
                                                        argument is not in use when it is cleared
-``ulu_ingress_lookup.sv`` line 266,                    not caught (runs 94 and 95), and equivalent: a ready entry at
+``ulu_ingress_lookup.sv`` line 266,                    not caught (runs 94, 95, 104), and equivalent: a ready entry at
 ``result_count != 0`` stuck at 1                       the read pointer implies a count above zero in every state
                                                        reachable from reset, because an entry is marked ready only
                                                        while it is queued and is cleared when it leaves. A

@@ -147,7 +147,7 @@ final report read the allowance as well and failed the flow-result check
 the allowance in the tree stage alone (runs 33 to 35) the repair after global
 routing saw the fabric inputs as met, and a larger allowance did not help
 there, since the tree stage's repair stopped on endpoints whose hold buffers
-would take setup slack (``RSZ-9488``, 254 endpoints in run 35). Run 34 failed
+would take setup slack (254 endpoints in run 35, by the repair's own note). Run 34 failed
 ``port_buffers`` as above, and run 35 also failed the slew limit on eight pins
 of the scan enable tree (0.3226 ns at most 0.32 on ``rebuffer20620/A``), which
 the flow's final report did not see.

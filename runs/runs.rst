@@ -76,7 +76,7 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 69   3d: clock skew counted (3c89e60)   routing     -55.5     --        +3.2         --        28   12,964           79,421   16
 70   4a: timed assignment (d36cdb6)     routing     +4.3      --        +3.3         --        53   12,964           79,421   16
 71   4a, line ends, partial sign-off    sign-off    +1.0      --        +3.3         --        4    12,964           79,421   16
-72   4c: held nets, line ends (a0552fd) routing     +4.3      --        +3.4         --        4    12,964           79,421   16
+72   4c held nets, line ends (a0552fd)  routing     +4.3      --        +3.4         --        4    12,964           79,421   16
 73   4c whole, working tree (f7850a9)   sign-off    +0.8      0         +3.4         --        2    12,964           79,421   16
 74   clean clone, base (03bb57b)        sign-off    +1.8      0         +3.1         --        0    12,964           79,421   16
 75   clean clone, metal-only (03bb57b)  sign-off    +1.5      0         +3.4         --        2    12,964           79,421   16
@@ -98,8 +98,17 @@ Run  Change                             Stage       WNS (ps)  TNS (ps)  Hold (ps
 91   allowance on header SRAMs          ECO         -7.5      -13.4     +3.2         --        0    --               --       17
 92   late leaves moved up               sign-off    +14.3     0         +2.5         --        0    13,228           --       17
 93   trunk repair after routing         ECO         +14.3     0         +2.5         --        0    13,228           --       17
-94   clean clone, release 1.3 (7a42f14) sign-off    +12.4     0         +1.7         5,261     0    13,228           81,039   17
+94   clean clone, 1.3 (7a42f14)         sign-off    +12.4     0         +1.7         5,261     0    13,228           81,039   17
 95   slot-wrap check, function checks   sign-off    --        --        --           --        --   --               --       17
+96   release 1.4 RTL, committed flow    ECO         -56.2     -1,374.6  -49.7        --        0    13,182           81,756   18
+97   macros tapped for read paths       ECO         -7.5      -71.0     -27.4        --        --   --               --       18
+98   tree buffers from x4 only          ECO         -21.4     -39.0     -16.0        --        --   --               --       18
+99   address registers' allowance       ECO         -10.7     -293.3    -14.7        --        0    13,152           81,819   18
+100  run 99 with buffers from x4        ECO         +10.0     0         +0.4         --        --   --               --       18
+101  read taps before port placement    ECO         -42.4     -1,782.7  -36.2        --        --   --               --       18
+102  gates of early registers delayed   ECO         -18.1     -18.3     -8.7         --        0    13,243           82,556   18
+103  input-port gate enables delayed    ECO         +7.1      0         +2.1         --        0    13,231           82,198   18
+104  clean clone, 1.4 (fc71e96)         sign-off    +7.4      0         +2.9         --        0    13,231           82,198   18
 ===  =================================  ==========  ========  ========  ===========  ========  ===  ===============  =======  ======
 
 Runs 18 to 22 give the flow's own final report (slow corner, extracted
@@ -170,3 +179,14 @@ its global routing hook on 20 clock nets with no load. Run 94 is ``make
 signoff`` on a clone of commit 7a42f14 with an empty build folder and an
 empty HOME. Run 95 repeated the design, bench, coverage, mutant and gate
 simulation checks on the testbench of commit c4bdb36 and the same layout.
+
+Runs 96 to 104 are those of record 18 (release 1.4), timed as runs 79 to 94:
+after the ECO where it passed and before it where it stopped (runs 96 to 99,
+101 and 102). Run 99's ECO was run again with the clock-swap steps and then
+ended at -2.3 ps setup and -3.2 ps hold. Runs 100 and 103 passed their ECO;
+run 100's port registers spread from 341 to 549 ps at SS, so its tree
+buffers were given up, and run 103 was judged by a partial sign-off on
+clocks, which passed. The folders of runs 97, 98, 100 and 101 were removed
+before their cell counts were read, and no overflow was read for these runs.
+Run 104 is ``make signoff`` on a clone of commit fc71e96 with an empty build
+folder and an empty HOME; it built run 103's ECO DEF byte for byte.
