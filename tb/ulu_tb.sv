@@ -3215,10 +3215,10 @@ module ulu_tb;
     drain("parked write");
     peak_phases();
 
-    // the host starts the next access in the cycle after reg_ack
+    // back-to-back accesses, each issued once the host has taken the last reg_ack
     reg_write_word(REG_LOG_RECLAIM, 32'h0000_0100);
-    reg_expect(REG_LOG_RECLAIM, 32'h0000_0100, "LOG_RECLAIM read in the cycle after the write's reg_ack");
-    reg_expect(REG_ID, ID_VALUE, "ID read in the cycle after the previous reg_ack");
+    reg_expect(REG_LOG_RECLAIM, 32'h0000_0100, "LOG_RECLAIM read right after the write");
+    reg_expect(REG_ID, ID_VALUE, "ID read right after the previous access");
     model.log_reclaim = 32'h0000_0100;
   endtask
 
