@@ -9,7 +9,7 @@ ci:
 	$(MAKE) --no-print-directory eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/db/3_place.def --out $(BUILD)/signoff/ci_early
 	CHECK_DB=$(BUILD)/flow/db/3_place.def CHECK_SCAN_CHAINS=$(RESULTS)/scan_chains.txt $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-	python3 scripts/check_flow.py --flow $(BUILD)/flow
+	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory equiv
 
 .PHONY: ci
